@@ -1,0 +1,257 @@
+Yorkton-ATTN interface
+======================
+
+This document gives everything that can be seen at the ports of
+``yorkton_attn`` and ``attn_slice``: the ports, the stream formats, the
+registers, and the outcome wherever requests meet. The operation behind it is
+in the *Yorkton-ATTN specification*.
+
+Top ports
+---------
+
+================== === ===== ========== ==============================================
+port               dir width clock      meaning
+================== === ===== ========== ==============================================
+clk                in  1                core clock, 0.952 ns
+rst_n              in  1                core reset, active low, asynchronous
+reg_clk            in  1                register-port clock, 10 ns
+reg_rst_n          in  1                register-port reset, active low, asynchronous
+fill_valid         in  1     clk        fill beat valid
+fill_ready         out 1     clk        fill beat accepted when both are high
+fill_data          in  256   clk        fill beat
+res_valid          out 1     clk        result beat valid
+res_ready          in  1     clk        result beat taken when both are high
+res_data           out 256   clk        result beat
+reg_req            in  1     reg_clk    access request
+reg_we             in  1     reg_clk    1 for a write
+reg_addr           in  8     reg_clk    byte address
+reg_wdata          in  32    reg_clk    write data
+reg_ack            out 1     reg_clk    access done, one cycle
+reg_rdata          out 32    reg_clk    read data, valid with reg_ack
+reg_irq            out 1     reg_clk    interrupt, active high level
+scan_en            in  1                scan shift enable
+test_mode          in  1                test mode (reset synchronizers bypassed)
+scan_in            in  9                chains 0 to 7 on clk, chain 8 on reg_clk
+scan_out           out 9
+================== === ===== ========== ==============================================
+
+Both streams use the usual valid/ready rule: a beat moves at a rising edge of
+``clk`` at which valid and ready are both high. ``fill_ready`` and
+``res_valid`` come straight from registers (gated only by the reset), and a
+valid, once high, must stay high with its data unchanged until the beat moves.
+Gaps are allowed anywhere on either stream.
+
+Port budgets: 430 ps on the fill stream and 380 ps on the result stream, in
+each direction, counted from the mean clock arrival at the registers; 5 ns in
+each direction on the register port. In ``func`` the scan enable and test mode
+are held at 0.
+
+Fill stream
+~~~~~~~~~~~
+
+Each queued job takes, in order:
+
+* 16 query beats. Beat 2h holds dimensions 0 to 31 of head h, beat 2h+1
+  dimensions 32 to 63. Element e of a beat is bits 8e+7 to 8e.
+* L positions of four beats each, position 0 first: key dimensions 0 to 31,
+  key 32 to 63, value 0 to 31, value 32 to 63, element e in bits 8e+7 to 8e.
+
+The fill stream has no framing bits. The fill path counts beats against the
+length of the job at the head of the fill side of the queue. With no job
+queued for fill, ``fill_ready`` is low.
+
+Result stream
+~~~~~~~~~~~~~
+
+Each job gives 32 beats, in job order. Beat k holds dimensions 2k and 2k+1 of
+every head: head h in bits 32h+31 to 32h, dimension 2k in the low 16 bits and
+2k+1 in the high 16 bits, each a BF16 value.
+
+Register port
+~~~~~~~~~~~~~
+
+An access starts at a rising edge of ``reg_clk`` at which ``reg_req`` is high,
+with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid. These must stay stable
+until ``reg_ack`` has been high. ``reg_ack`` is high for exactly one cycle;
+``reg_rdata`` is valid in that cycle (zero for a write). The master lowers
+``reg_req`` after ``reg_ack``; a new access starts only after ``reg_req`` has
+been low for at least one cycle. An access takes about eight ``reg_clk``
+cycles. Addresses with bits 1 to 0 not zero, and unlisted addresses, read as
+zero and ignore writes.
+
+Registers
+---------
+
+All registers live in the core domain and are cleared by the core reset.
+
+======== ============ ===== ====================================================
+address  name         kind  fields
+======== ============ ===== ====================================================
+0x00     ID           RO    0x5941_0001
+0x04     CTRL         WO    bit 0 START, bit 1 CLEAR_FLAGS, bit 2 CLEAR_STATUS
+0x08     STATUS       RO    bit 0 BUSY, bits 3 to 1 QUEUED (0 to 4),
+                            bit 4 NAN_SEEN, bit 5 START_DROPPED, bit 6 LEN_ERROR
+0x0C     LEN          RW    bits 10 to 0, context length L for the next START
+0x10     TOL_SCORE    RW    score tolerance, units of 2^-18
+0x14     TOL_OUT      RW    output tolerance, units of 2^-16
+0x18     INJ_CTRL     RW    bit 0 ARM, bits 2 to 1 FIELD (0 key, 1 value,
+                            2 checksum), bits 4 to 3 BEAT, bits 11 to 5 BIT
+0x1C     INJ_POS      RW    bits 9 to 0, job position to corrupt
+0x20     IRQ_EN       RW    bit 0 DONE, bit 1 SCORE, bit 2 OUTPUT, bit 3 ERROR
+0x24     IRQ_STATUS   W1C   bit 0 DONE, bit 1 SCORE, bit 2 OUTPUT, bit 3 ERROR
+0x28     JOBS_DONE    RO    bits 15 to 0, jobs completed since reset (wraps)
+0x2C     OUT_FLAGS0   RO    bit 8n+g: lane n (0 to 3) flagged job group g
+0x30     OUT_FLAGS1   RO    bit 8(n-4)+g: lane n (4 to 7)
+0x34     CONFIG       RO    bits 4 to 0 LANE_WIDTH
+0x40+8n  SCORE_FLAGSn RO    bit 8b+g: lane n, bank b (0 to 3), group g
+0x44+8n  SCORE_FLAGSn RO    bit 8(b-4)+g: lane n, bank b (4 to 7), group g
+======== ============ ===== ====================================================
+
+* START copies LEN, TOL_SCORE, TOL_OUT and, if INJ_CTRL.ARM is set, the
+  injection setting into the job queue, then clears ARM. A START with LEN of 0
+  or above 1,024 is dropped and sets LEN_ERROR. A START with four jobs in the
+  queue is dropped and sets START_DROPPED. Both set IRQ_STATUS.ERROR.
+* BUSY is high while any job is queued, filling, computing or sending results.
+* NAN_SEEN is set when a query or position beat holds a NaN code.
+* CLEAR_STATUS clears NAN_SEEN, START_DROPPED and LEN_ERROR. CLEAR_FLAGS
+  clears the flag bitmaps. A flag set in the same cycle as a clear stays set.
+* The flag bitmaps are sticky: a bit is set when lane n flags the tile of
+  bank b in job-relative group g (score) or the group g (output). Setting any
+  bit sets IRQ_STATUS.SCORE or IRQ_STATUS.OUTPUT.
+* ``reg_irq`` is high while ``IRQ_STATUS & IRQ_EN`` is not zero, seen through
+  a synchronizer, so it follows a change by two or three ``reg_clk`` cycles.
+
+Writes to LEN, the tolerances and the injection setting while jobs run affect
+only jobs started later; each job keeps what START copied.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+With ARM set at START, the job's bank ``INJ_POS mod 8`` flips bit BIT of the
+read data of the entry of position INJ_POS, in the field FIELD and link beat
+BEAT, every time it reads that entry for the job (eight times, once for each
+lane). For the checksum field BIT must be below 32 (bit BIT of link beat BEAT,
+that is bit 32*BEAT + BIT of the entry's checksum word). The stored data is not
+changed. A flipped key bit shows as a score flag of that tile in each lane
+whose score changes by more than TOL_SCORE; a flipped value bit or row-sum bit
+shows as an output flag of that group. Any other effect is a fault.
+
+Outcomes where requests meet
+----------------------------
+
+* START while jobs run: the job is queued and runs after them, with no gap on
+  the fill stream beyond the streaming rule.
+* Register writes while a job runs: no effect on queued or running jobs.
+* Reads of STATUS, flags and counters while a job runs give the value at one
+  core cycle during the access.
+* A fill gap of any length: compute waits for the data; results are the same.
+* ``res_ready`` low in any beat for any time: no result is lost or repeated;
+  compute of the next job stops at the start of its last tile group until the
+  lanes' output buffers are empty.
+* A flag set and CLEAR_FLAGS in the same cycle: the flag stays set.
+* Two flags in the same cycle: both are recorded.
+
+Resets
+------
+
+============ ================== ==========================================================
+reset        minimum length     effect
+============ ================== ==========================================================
+rst_n        32 clk cycles      clears the core: job queue, fill path, scheduler, slices,
+                                result FIFO, every register; fill_ready and res_valid
+                                fall at once and stay low for at least 8 clk cycles
+                                after release
+reg_rst_n    4 reg_clk cycles   clears the register-port side of the handshake;
+                                reg_ack falls at once; registers keep their values
+both         the longer of both everything
+============ ================== ==========================================================
+
+Both clocks run during a reset. The streams and the register port accept no
+transfer while their domain is in reset: ``fill_ready`` and ``res_valid`` are
+low while ``rst_n`` is low, and ``reg_ack`` is low while ``reg_rst_n`` is low.
+
+An access that a reset interrupts:
+
+* ``reg_rst_n`` alone during an access: the access is never acknowledged. A
+  write either takes effect whole or not at all; it is never partly written.
+  The core keeps running. The first access after the reset is served normally.
+* ``rst_n`` alone during an access: the core is cleared, and the access is
+  acknowledged once the core has left reset, with read data 0 and no effect.
+  An access that starts while the core is in reset waits and is then served
+  normally. No access is performed twice.
+* ``rst_n`` during traffic: beats in flight are lost, and the job queue is
+  empty after the reset. The fill stream must start again with the queries of
+  a new job, after a new START.
+* ``reg_rst_n`` alone during traffic: jobs, streams and flags are not
+  affected.
+
+An access in the first ``reg_clk`` cycle after ``reg_rst_n`` is released is
+served. A START written in the first cycles after ``rst_n`` is released takes
+effect once the register-side handshake sees the core out of reset.
+
+Slice ports
+-----------
+
+``attn_slice`` is hardened, so its ports are an internal interface of the
+unit. Every input is registered at the slice boundary except the clock, the
+scan inputs and the static per-job inputs, and every output comes from a
+register.
+
+================== === ===== ====================================================
+port               dir width meaning
+================== === ===== ====================================================
+clk                in  1     core clock
+rst_n              in  1     synchronous reset from the top's reset pipeline
+scan_en            in  1     scan enable
+test_mode          in  1     test mode
+scan_in            in  8     chains
+scan_out           out 8
+fill_we            in  1     bank write of beat fill_beat of entry fill_index
+fill_qwe           in  1     query beat for this lane, half fill_beat[0]
+fill_close         in  1     close the open tile fill_index[6:4] (end of job)
+fill_beat          in  2
+fill_index         in  7
+fill_data          in  256
+rd_key             in  1     key and checksum read of entry rd_key_index (edge 1)
+rd_val             in  1     value read of entry rd_val_index
+rd_beat            in  2     link beat of this read
+rd_key_index       in  7
+rd_val_index       in  7
+rd_inject          in  1     flip the injection bit in this read
+inj_field          in  2     static per job: 0 key, 1 value, 2 checksum
+inj_bit            in  7     static per job
+bank_rdata         out 288   edge 3: key [127:0], value [255:128], checksum [287:256]
+lane_data          in  288   edge 8, same layout
+lane_key_valid     in  1     a key beat of a key step
+lane_val_valid     in  1     a value beat of a value step
+lane_beat          in  2     link beat
+lane_pos_valid     in  1     the key-step position is below L
+lane_bank          in  3     bank of the key-step position
+lane_entry         in  4     entry within the tile (j)
+lane_job_first     in  1     first key step of a job: take the second query
+lane_job_last      in  1     last key step of a job
+lane_group_last    in  1     last key step of a tile group
+lane_group         in  3     job-relative group of the key step
+tol_score          in  32    static per job, sampled with lane_job_first
+tol_out            in  32    static per job, sampled with lane_job_first
+score_flag         out 1     one-cycle flag of a score check
+score_flag_bank    out 3
+score_flag_group   out 3
+out_flag           out 1     one-cycle flag of an output check
+out_flag_group     out 3
+res_pull           in  1     send the next output word
+res_word_valid     out 1     two cycles after a res_pull that finds a word
+res_word           out 32    dimensions 2k (low half) and 2k+1 of this lane
+out_loaded         out 1     one-cycle pulse: the output buffer now holds 32 new words
+out_busy           out 1     output buffer holds unsent words or is being loaded
+================== === ===== ====================================================
+
+The lane control inputs (lane_*) belong to the key step, are the same for the
+four beats of a step, and arrive with the link beats at edge 8. The value side
+needs no control beyond ``lane_val_valid`` and ``lane_beat``: the lane's
+eight-step queue carries each key step's markers to its value step, and the
+step after a job's last value step is its normalization step.
+
+``tol_score``, ``tol_out``, ``inj_field`` and ``inj_bit`` are held by the top
+from the issue of a job's first key step until the issue of the next job's
+first key step, which is at least 129 steps later.

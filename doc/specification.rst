@@ -1,0 +1,506 @@
+Yorkton-ATTN specification
+==========================
+
+Yorkton-ATTN computes grouped-query attention for one NPU cluster. Eight query
+heads of 64 FP8 (E4M3) elements each run against one shared key/value head of
+up to 1,024 positions. Each head's output is 64 BF16 elements. Every score and
+every output is checked against checksums that are computed independently from
+the keys and values as they are written, so a fault in a memory, in the spine
+or in a lane's arithmetic is flagged per tile.
+
+The unit is built in ASAP7 for a core clock of 1.05 GHz (0.952 ns) at the SS
+corner, 0.63 V and 100 C. It has two levels:
+
+* ``yorkton_attn``, the top, holds the fill path, the scheduler, the crossbar,
+  result collection and the register port.
+* ``attn_slice``, a hardened partition placed eight times (``u_slice_0`` to
+  ``u_slice_7``). Slice n holds lane n, which computes head n, and bank n,
+  which stores every eighth position.
+
+Ports, registers and beat formats are in the interface document
+(*Yorkton-ATTN interface*). This document describes how the unit works and
+fixes every number that the reference model and the testbench rely on.
+
+Sizing parameter
+----------------
+
+``LANE_WIDTH`` (W) is the number of elements a lane multiplies per cycle. The
+RTL accepts 4, 8 and 16. A step, the time a lane spends on one position, is
+S = 64/W cycles. The crossbar, the fill bus and the macros keep their widths at
+every W.
+
+The first synthesis at W = 16 and its trial placement give the counts in
+`Cell counts and the choice of W`_; W = 16 is the setting that brings the whole
+unit nearest 290,000 placed cells.
+
+Operation
+---------
+
+Software writes the context length L (1 to 1,024), the two tolerances, the
+error-injection setting and the interrupt enables, then writes START. START
+copies the staged job registers into a four-entry job queue, so up to four
+jobs can be queued or running. The fill stream then carries each queued job in
+order: 16 query beats (head h in beats 2h and 2h+1, dimensions 0 to 31 first),
+then L positions of four beats each (key dimensions 0 to 31, key 32 to 63,
+value 0 to 31, value 32 to 63).
+
+Positions and tile groups
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Position p of a job goes to bank p mod 8. Each bank holds 128 local entries,
+arranged as eight tiles of 16 entries. A tile group is tile t of all eight
+banks, which is 128 consecutive positions. The banks form a ring of eight
+tile-group slots. Each job starts in the slot after the previous job's last
+one, modulo 8, so a short job never overwrites entries that the job before it
+is still reading. For a job whose first slot is B, position p is stored at
+
+* bank ``b = p mod 8``
+* local index ``i = (16*B + floor(p/8)) mod 128``, tile ``floor(i/16)``,
+  entry ``i mod 16``.
+
+The job-relative group of position p is ``floor(p/128)``; a job uses
+``G = ceil(L/128)`` slots.
+
+Streaming rule
+~~~~~~~~~~~~~~
+
+Fill and compute overlap. Slots are numbered globally (job after job), and the
+fill path may write global group g only while ``g <= c + 2``, where c is the
+global group that compute is working on (or will start next). So fill runs at
+most two tile groups ahead of compute. ``fill_ready`` falls only when the next
+beat would break this rule, when the job queue holds no job that still needs
+fill data, or, for query beats, when the lanes still hold the previous job's
+query in their second query register (the lanes take it at the start of that
+job's compute).
+
+Compute of a tile group starts when every position of the group has been
+accepted, or when the job's last position has been accepted, and at least
+12 cycles have passed since that beat was accepted. The margin covers the fill
+bus and the banks' write buffers.
+
+Schedule
+~~~~~~~~
+
+For a job, the scheduler runs ``128*G`` key steps, whole tile groups, so every
+tile's checksums reach every lane. In key step s (0 to 128G - 1), bank b reads
+its entry for job position ``8*floor(s/8) + b`` and the crossbar sends it to
+lane ``(b + s) mod 8``. Every bank serves a different lane in every step, and
+lane n sees positions 8k to 8k+7 in steps 8k to 8k+7. A position at or past L
+is invalid: the lane holds its running state through it and leaves it out of
+the tile's score sum.
+
+After the job's last key step the scheduler inserts one empty step, the
+normalization step, before the next job's first key step.
+
+Value reads follow the key reads by exactly VLAG = 8 steps: the value stream is
+the key stream, including its empty steps, delayed by 8 steps, with the same
+(delayed) rotation. Since 8 is a multiple of the rotation period, a value and
+the key of the same step come from the same bank to the same lane. The delay
+gives the lane time to finish the score and the exponential before the values
+of that position arrive, so the lane needs no value buffer.
+
+Within a step, the link from a bank to a lane carries four beats. Beat k is in
+cycle ``k*S/4`` of the step. It holds key word k (dimensions 16k to 16k+15) of
+the key-step position, value word k of the value-step position, and 32 bits of
+that key-step position's checksum word (see `Checksum tiles`_).
+
+At W = 16 a step is 4 cycles and a full context is 4,096 key cycles plus the
+normalization step, 4,100 cycles. The fill stream needs 16 + 4*1,024 = 4,112
+beats a job, so in a sustained run the fill stream sets the rate at 4,112
+cycles a job; compute waits for fill. Below W = 16 compute sets the rate and
+``fill_ready`` falls for part of each job.
+
+End of a job
+~~~~~~~~~~~~
+
+The value stream's normalization step comes eight steps after the key side's.
+In it, each lane divides its 64 output accumulators by its running sum,
+rounds them to BF16 and moves them into its output buffer, and clears its
+accumulators for the next job. Result collection then gathers 32 bits from
+each lane per beat. The result stream carries 32 beats per job, and beat k
+holds dimensions 2k and 2k+1 of every head.
+
+The scheduler does not issue the first key step of a job's last tile group
+until every lane's output buffer is empty and no normalization step is on its
+way to the lanes. Without this rule a stalled result stream would let the next
+job overwrite outputs that have not been sent. The rule then stalls the fill
+stream through the streaming rule.
+
+A job is done when its 32nd result beat has been accepted. That sets
+IRQ_STATUS.DONE and frees its job-queue entry.
+
+Bank access pipeline
+--------------------
+
+Every bank reaches its consuming lane in exactly eight cycles, so the rotation
+stays in lockstep. The farthest bank sets the stage placement, and the nearer
+banks keep the same register count.
+
+==== ============================================ =====
+edge register                                     level
+==== ============================================ =====
+0    issue register in the scheduler              top
+1    bank address port register                   slice
+2    SRAM address capture                         macro
+3    bank read-data port register                 slice
+4    spine stage near the source slice            top
+5    crossbar input register                      top
+6    crossbar output register                     top
+7    spine stage near the destination slice       top
+8    lane input register                          slice
+==== ============================================ =====
+
+The lane control word (validity, bank, entry, job and group markers) leaves
+the scheduler at edge 0 and reaches the lane input register at edge 8 through
+its own pipeline. A top-level assertion tags each issued read and checks that
+its data is in the right lane's input register exactly eight cycles later, in
+every bank and lane.
+
+Units
+-----
+
+Bank
+~~~~
+
+Two ``fakeram_256x128`` macros hold keys and two hold values. A position's 64
+keys are four 128-bit words. Word w is stored in macro ``w mod 2`` of the pair
+at address ``{i, floor(w/2)}`` (local index i in bits 7 to 1). A 256-bit fill
+beat therefore writes one word into each macro of a pair in one cycle. The
+``fakeram_256x64`` holds the checksum tiles.
+
+Reads are issued by the scheduler. At W = 16 each macro of a pair is read
+every other cycle. Fill writes arrive at the same time, so each macro has a
+two-entry write buffer, and a buffered word is written in a cycle in which the
+macro is not read. Fill never writes a slot that is being read, so a read never
+needs data from the write buffer.
+
+The macro's read data is undefined when its enable is low, so the bank's
+read-data port register loads only in a cycle that follows a read, and holds
+otherwise.
+
+For error injection the bank flips one bit of its read data as it loads the
+read-data port register, when the scheduler marks that read (see
+*Error injection* in the interface document).
+
+Checksum tiles
+~~~~~~~~~~~~~~
+
+For each tile the checksum generator stores 64 key sums and 16 value row sums,
+computed from the write data as it arrives:
+
+* ``KS[d] = sum of K_d`` over the tile's positions written in this job, as a
+  24-bit two's-complement integer in units of 2^-9.
+* ``VS_j = sum over d of V_d`` for entry j, as a 32-bit two's-complement
+  integer in units of 2^-9 (25 bits are used).
+
+An E4M3 value is a multiple of 2^-9 below 2^9 in magnitude, so both sums are
+exact. Entry j of the tile has a 128-bit checksum word at macro addresses
+``{i, 0}`` (bits 63 to 0) and ``{i, 1}`` (bits 127 to 64):
+
+============ ================
+bits         field
+============ ================
+31 to 0      VS_j
+55 to 32     KS[4j]
+79 to 56     KS[4j+1]
+103 to 80    KS[4j+2]
+127 to 104   KS[4j+3]
+============ ================
+
+Link beat k carries bits 32k+31 to 32k of the word. So every visit of a lane
+to entry j brings VS_j, which the value side needs, and four key sums, which
+the score check needs at the end of the tile.
+
+A tile is closed when its 16th entry is written, or when the fill path sends a
+close at the end of a job whose last group is partial. A close writes all 32
+words of the tile: key sums over the positions written (zero for an empty
+tile) and VS_j of zero for entries not written. The key sums of a tile are
+final only at its close, so the generator copies its sums into a 2,048-bit
+write-out register at the close and writes the 32 words from there during
+idle cycles of the checksum macro, in address order, while the next tile
+accumulates. VS_j of the next tile goes straight into the write-out register,
+whose word for entry j has always been written out by then.
+
+Lane
+~~~~
+
+The lane holds its head's 64-element query in the active query register, and
+the next job's query in the second query register, which the fill path loads.
+At a job's first key step the lane copies the second register into the active
+one.
+
+Per cycle the lane multiplies W query elements by W key elements and adds the
+products exactly. After S cycles it has the raw score of the position. The
+update of the running state, once per position, is described in `Arithmetic`_.
+
+The running maximum m needs only a compare per position. The exponential
+depends on m but not on the accumulators, so it is computed in a feed-forward
+pipeline, and the results p and alpha of each key step go into an eight-step
+queue with the value row sum VS_j and the position's markers. The running sum
+l is updated on the key side, since it does not need the value.
+
+The output accumulators o[d] and the predicted output checksum c are updated
+on the value side, when the position's value beats arrive. Each recurrence is
+updated once per step, so the update is built as a pipeline of S stages whose
+accumulators circulate through it: at W = 16 there are 16 update units, each
+serving four accumulators, one per cycle. No multicycle path is needed.
+
+In the value stream's normalization step each unit multiplies its
+accumulators by the reciprocal of l (computed by a serial divider on the key
+side while the value side finishes), rounds to BF16 and writes the output
+buffer. The same multipliers serve the update and the normalization.
+
+Checks
+~~~~~~
+
+The score check compares, for each tile of each bank, the exact sum of the
+tile's valid scores with the exact product of the query and the tile's key
+sums, and flags that lane, bank and job-relative group. A tile with no valid
+position is not checked. The lane keeps one running difference for each of
+the eight banks, since the tiles of a group are visited interleaved.
+
+The output check compares, at the end of each tile group on the value side,
+the sum over dimensions of o with c, and flags that lane and group. After each
+output check c is loaded with the sum just formed, so each check covers only
+its own group's increment, and a single fault is flagged once.
+
+Flags are collected at the top into sticky bitmaps (interface document,
+*Registers*).
+
+Top
+~~~
+
+The fill path at the west end of the spine accepts the fill stream. It frames
+jobs from the job queue, works out each position's bank and index, and
+broadcasts query beats and bank writes on a 256-bit fill bus to every slice's
+fill port, because the crossbar links are busy during compute. It sends the
+tile closes at the end of a job and tells the scheduler when each group is
+complete.
+
+The scheduler near the die centre issues bank reads, the crossbar select and
+the lane control words, and tracks how far fill is ahead.
+
+The crossbar is an 8 x 8 switch of 288 bits per bank (128 key, 128 value, 32
+checksum), with registered inputs and outputs.
+
+Result collection at the east end holds a 16-entry FIFO of 256-bit beats.
+Each lane announces a loaded output buffer with a pulse, which grants the
+collection 32 pulls. It asks all lanes for their next word with one pull, and
+counts pulls in flight,
+so the FIFO never overflows and ``res_ready`` can fall in any beat without
+loss. Sixteen entries cover the round trip to the farthest lane (about eight
+cycles) with margin.
+
+The register block runs on ``reg_clk`` and reaches the core registers through
+a four-phase handshake with held data (`Clocks and resets`_).
+
+Arithmetic
+----------
+
+The reference model matches every rule in this section bit for bit.
+
+Formats
+~~~~~~~
+
+E4M3: sign s, exponent e (4 bits, bias 7), mantissa m (3 bits), no
+infinity. The codes 0x7F and 0xFF are NaN. Every datapath, including the
+checksum generator, reads NaN as zero, and the fill path sets STATUS.NAN_SEEN.
+
+Each E4M3 value x is used as the integer ``X = x * 2^9``:
+
+* ``e >= 1``: ``X = (-1)^s * (8 + m) * 2^(e-1)``
+* ``e = 0``: ``X = (-1)^s * m``
+
+so ``|X| <= 229,376`` (448).
+
+Score
+~~~~~
+
+The raw score of a position is ``R = sum over d of Q_d * K_d``, exact, in
+units of 2^-18 (43-bit two's complement). The scaled score is
+``x = R / 8``; in hardware this is R read in units of 2^-21, so no bits are
+lost.
+
+Exponential
+~~~~~~~~~~~
+
+``E(D)`` for a non-negative difference D in units of 2^-21 (the result is
+``exp(-D * 2^-21)`` in units of 2^-15):
+
+1. If ``D >= 16 * 2^21`` the result is 0.
+2. ``Dq = floor(D / 2^11)`` (units of 2^-10, 14 bits).
+3. ``Y = Dq * 1477`` (1477 is log2(e) in units of 2^-10).
+4. ``n = floor(Y / 2^20)``, ``f = floor(Y / 2^10) mod 1024``,
+   ``j = floor(f / 32)``, ``r = f mod 32``.
+5. ``T[j] = round(65536 * 2^(-j/32))`` for j = 0 to 32 (T[0] = 65536,
+   T[32] = 32768), rounding half up.
+6. ``mant = T[j] - floor((T[j] - T[j+1]) * r / 32)``.
+7. ``E = floor(mant / 2^(n+1))``.
+
+E(0) is 32,768, which is 1.0.
+
+Running state
+~~~~~~~~~~~~~
+
+Per lane and job: m (a 43-bit integer in units of 2^-21, or empty), l
+(unsigned, units of 2^-15, 26 bits), o[0..63] (two's complement, units of
+2^-16, 36 bits), c (two's complement, units of 2^-16, 42 bits). At the start
+of a job m is empty and l, o and c are zero.
+
+For each valid position, with x its scaled score, V_d its values and VS its
+value row sum from the checksum tile:
+
+* If m is empty: ``m = x``, ``alpha = 0``, ``p = 32768``.
+* Else if ``x > m``: ``alpha = E(x - m)``, ``p = 32768``, ``m = x``.
+* Else: ``alpha = 32768``, ``p = E(m - x)``.
+
+Then
+
+* ``l = floor(l * alpha / 2^15) + p``
+* ``o[d] = floor(o[d] * alpha / 2^15) + floor(p * V_d / 2^8)``
+* ``c = floor(c * alpha / 2^15) + floor(p * VS / 2^8)``
+
+where floor rounds toward minus infinity (an arithmetic shift). An invalid
+position changes nothing.
+
+Checks
+~~~~~~
+
+Score check, per lane and per tile with at least one valid position:
+``Dscore = sum over the tile's valid positions of R - sum over d of Q_d * KS[d]``
+(units of 2^-18). The tile is flagged when ``|Dscore| > TOL_SCORE``.
+
+Output check, per lane at the end of each tile group, after the group's last
+update: ``Osum = sum over d of o[d]``. The group is flagged when
+``|Osum - c| > TOL_OUT`` (units of 2^-16); then ``c = Osum``.
+
+The checks are exact for the score and bounded for the output: the
+accumulators lose at most two units of 2^-16 per update and dimension, so a
+group of 128 positions drifts by at most 2 * 65 * 128 = 16,640 units between
+Osum and c. A TOL_OUT of 32,768 (0.5) therefore never flags a fault-free
+group. A fault is seen only when its effect, scaled by the probability of its
+position, exceeds the tolerance.
+
+Normalization
+~~~~~~~~~~~~~
+
+With ``L_int = l`` (which is at least 32,768 because position 0 is valid):
+
+1. ``k = floor(log2 L_int) - 15`` (0 to 10), ``Lm = floor(L_int / 2^k)``.
+2. ``R = floor((2^31 - 1) / Lm)`` (16 bits).
+3. ``P = o[d] * R``, and the output is ``P * 2^-(32+k)`` rounded to BF16,
+   round to nearest, ties to even. P = 0 gives +0. No result is subnormal or
+   overflows.
+
+Clocks and resets
+-----------------
+
+``clk`` (core, 0.952 ns) and ``reg_clk`` (register port, 10 ns) are
+asynchronous. Each crossing goes through a synchronizer wrapper or a
+handshake whose data is held stable:
+
+* Register accesses use a four-phase handshake. The register side raises a
+  request with the address, the write flag and the write data in registers
+  that hold still until the access ends. The core side synchronizes the
+  request, performs the access, puts the read data into a holding register and
+  raises an acknowledge, which the register side synchronizes.
+* The data registers of the handshake have no reset, so a reset of one side
+  never changes data that the other side may be capturing. Only the request
+  and acknowledge are reset. After a reset the register side loads new data
+  only once it sees the core's acknowledge low.
+* Each reset clears both halves of the handshake: each domain takes the other
+  domain's reset through a reset synchronizer of its own.
+* The interrupt is a level in the core domain, synchronized to ``reg_clk``.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The slices get the core reset already
+synchronized and pipelined from the top. Functional registers reset
+synchronously (the ASAP7 scan flop has no asynchronous reset), so
+``fill_ready``, ``res_valid`` and ``reg_ack`` are also gated by the raw reset of
+their domain so that they fall at once.
+
+What each reset does, and its minimum length, is in the interface document.
+
+Test
+----
+
+Both levels have full scan and clock gating. Functional registers use
+synchronous resets. Only the reset synchronizers keep asynchronous flops,
+which ``test_mode`` bypasses. Clock gates are ICG cells behind a wrapper with
+the test enable tied to ``scan_en``. Each slice has eight chains. At the top,
+each of the eight core chains runs through the same chain of all eight slices
+in turn, and the ``reg_clk`` registers have a ninth chain of their own. In the
+``shift`` mode both clocks run at 10 ns.
+
+Floorplan
+---------
+
+The die is a 2.5:1 rectangle, about 810 x 325 um. The slices stand in two rows
+of four with 12 um channels between columns. The south row is mirrored (MX) so
+that every slice's ports face a horizontal spine about 120 um tall along the
+die's centre line, which holds all top logic. The fill path is at the spine's
+west end, the scheduler, crossbar and register block near the die centre, and
+result collection at the east end. The stages at edges 4 and 7 sit beside each
+slice's port group. The register port enters on the north edge above the
+centre and runs down the channel between columns 1 and 2.
+
+The monitor keep-out is 40 x 40 um, centred on the horizontal centre line a
+third of the width from the west edge, so it lies in the spine. It has a hard
+placement blockage and routing blockages on M1 to M6. The top's horizontal
+wires (M4 and M6, with M2 left to the spine's cells) pass it in the 40 um of
+spine above and below it.
+
+Spine height
+~~~~~~~~~~~~
+
+Each band beside the keep-out carries its row's west slice (576 link wires,
+its result and address wires) and half the fill bus, about 760 wires. At the
+die centre the spine carries 2,304 link wires, the 256-bit fill bus, the west
+lanes' results and the bank addresses, about 2,850 wires. M4 and M6 have a
+pitch of 0.144 and 0.128 um in ASAP7, about 14.8 tracks per um of height
+together. Net of power straps (about 15%) that is 12.6 tracks per um, so 2,850
+wires at 70% use need 2,850 / (0.7 * 12.6) = 323 um of track height on two
+layers, which is 120 um of spine when M5 and M7 take the vertical taps and the
+remaining horizontal load moves to M2 and M7 near the centre. A 40 um band
+takes 40 * 12.6 = 504 tracks for about 760 wires on M4, M6 and M2 together.
+
+Slice
+~~~~~
+
+A slice is about 193 x 102 um, sized from its expected placed area so that
+its placed standard cells and macros fill 62% of its core. Its five macros
+stand at one end with their pin edges facing routing channels that open to
+the lane logic. Its ports are on the spine-facing edge, grouped by link. The
+slice routes on M1 to M6 with its supply pins on M6. The top routes on M1 to
+M7, and M8 and M9 carry only power. Because the slices are identical, no slice
+puts a port group in the strip that faces the keep-out on column 1.
+
+Sizes, power and margins
+------------------------
+
+=========================== ==============================================
+item                        estimate
+=========================== ==============================================
+slice, W = 16               see `Cell counts and the choice of W`_
+top, placed                 about 40,000 cells, mostly spine registers and
+                            repeaters
+whole unit, placed          about 290,000 cells and 40 macros
+die                         about 0.26 mm2
+=========================== ==============================================
+
+Static IR drop must stay within 3% per rail: 0.5% in the slice (from its M6
+pins to its cells) and 2.5% in the top (from the bumps to the slices' pins),
+counting 3.0 mW per ``fakeram_256x128`` and 1.8 mW per ``fakeram_256x64``. The
+top is fed from a bump array over M9, 16 um bumps at about 50 um per rail, each
+modelled as feed points along the M9 straps under it.
+
+SLVT cells are at most 35% of each level's cells. Timing carries 30 ps setup
+and 8 ps hold uncertainty and 5% OCV, and the SRAM's typical-only Liberty gets
+a 10% derate, so figures that rest on it are estimates.
+
+Cell counts and the choice of W
+-------------------------------
+
+The counts of the first synthesis and trial placement are recorded in the run
+records (*Runs*). W = 16 was kept; the reason and the counts stand in the
+README's results table.
