@@ -372,7 +372,13 @@ Score check, per lane and per tile with at least one valid position:
 
 Output check, per lane at the end of each tile group, after the group's last
 update: ``Osum = sum over d of o[d]``. The group is flagged when
-``|Osum - c| > TOL_OUT`` (units of 2^-16); then ``c = Osum``.
+``|Osum - c| > TOL_OUT`` (units of 2^-16). Whether flagged or not, c is then
+set to Osum. Both tolerances are unsigned.
+
+The score check uses the key sums of every entry of a tile, valid or not,
+since entry j's checksum word is the only carrier of KS[4j] to KS[4j+3]. A
+corrupted key sum past L is therefore flagged in any tile that holds a valid
+position.
 
 The checks are exact for the score and bounded for the output: the
 accumulators lose at most two units of 2^-16 per update and dimension, so a
