@@ -161,12 +161,13 @@ module fill_path (
   logic [3:0] head_ahead;
   logic       head_allowed;
   logic       close_due;
+  logic       close_wait;
   logic [2:0] close_slot;
 
   assign head_valid   = skid_count != 2'd0;
   assign head_ahead   = frame_group - compute_group_q;
   assign head_allowed = frame_query ? !query_pending : head_ahead <= 4'd2;
-  assign pop          = head_valid && head_allowed && !close_due;
+  assign pop          = head_valid && head_allowed && !close_due && !close_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,6 +183,47 @@ module fill_path (
         query_hold <= 4'(QUERY_HOLD);
       end else if (query_hold != 4'd0) begin
         query_hold <= query_hold - 4'd1;
+      end
+    end
+  end
+
+  // Close spacing per bank
+  // A bank writes a closed tile's 32 checksum words out in idle macro cycles,
+  // about 64 cycles at W = 16, and can hold only one tile while it does. So we
+  // hold back any beat that would close a tile of a bank whose previous close
+  // is younger than CLOSE_SPACING cycles. Short jobs back to back meet this;
+  // full groups close each bank's tiles 512 beats apart and never wait.
+  localparam int CLOSE_SPACING = 80;
+
+  logic [6:0] close_timer [8];
+  logic       auto_close;
+  logic       timers_idle;
+
+  assign auto_close = !frame_query && frame_beat == 2'd3 && frame_position[6:3] == 4'd15;
+
+  always_comb begin
+    timers_idle = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (close_timer[bank] != 7'd0) begin
+        timers_idle = 1'b0;
+      end
+    end
+  end
+
+  assign close_wait = (auto_close && close_timer[frame_position[2:0]] != 7'd0) || (frame_close && !timers_idle);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        close_timer[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (close_due || (pop && auto_close && frame_position[2:0] == 3'(bank))) begin
+          close_timer[bank] <= 7'(CLOSE_SPACING);
+        end else if (close_timer[bank] != 7'd0) begin
+          close_timer[bank] <= close_timer[bank] - 7'd1;
+        end
       end
     end
   end
