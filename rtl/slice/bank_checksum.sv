@@ -242,7 +242,7 @@ module bank_checksum (
     assign out_word[2*entry] = {key_out[4*entry+1][7:0], key_out[4*entry], row_word};
     assign out_word[2*entry+1] = {key_out[4*entry+3], key_out[4*entry+2], key_out[4*entry+1][23:8]};
 
-    row_after_write_out: assert property (@(posedge clk) disable iff (!rst_n)
+    row_after_write_out: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       row_load[entry] |-> !busy || word > 5'(2*entry));
   end
 
@@ -279,7 +279,7 @@ module bank_checksum (
   end
 
   // Close ordering
-  key_sums_held: assert property (@(posedge clk) disable iff (!rst_n) key_write |-> !close_pending);
-  one_close_pending: assert property (@(posedge clk) disable iff (!rst_n) close |-> !close_pending || copy);
+  key_sums_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) key_write |-> !close_pending);
+  one_close_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) close |-> !close_pending || copy);
 
 endmodule

@@ -65,6 +65,6 @@ module bank_write_buffer #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> !occupied[push_pointer]);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !occupied[push_pointer]);
 
 endmodule

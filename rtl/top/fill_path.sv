@@ -301,9 +301,9 @@ module fill_path (
   end
 
   // Framing and streaming invariants
-  skid_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) skid_count <= 2'd2);
-  no_beat_without_job: assert property (@(posedge clk) disable iff (!rst_n) accept |-> job_pending);
-  fill_within_two_groups: assert property (@(posedge clk) disable iff (!rst_n) pop && !frame_query |-> head_ahead <= 4'd2);
-  query_taken_when_pending: assert property (@(posedge clk) disable iff (!rst_n) query_taken |-> query_pending);
+  skid_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_count <= 2'd2);
+  no_beat_without_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> job_pending);
+  fill_within_two_groups: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop && !frame_query |-> head_ahead <= 4'd2);
+  query_taken_when_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) query_taken |-> query_pending);
 
 endmodule

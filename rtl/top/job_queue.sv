@@ -161,10 +161,10 @@ module job_queue (
   end
 
   // Queue invariants
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) push |-> 3'(tail - done_job) != 3'd4);
-  fill_behind_tail: assert property (@(posedge clk) disable iff (!rst_n) fill_advance |-> fill_pending);
-  frame_behind_fill: assert property (@(posedge clk) disable iff (!rst_n) frame_advance |-> frame_job != fill_job);
-  compute_behind_frame: assert property (@(posedge clk) disable iff (!rst_n) compute_advance |-> compute_job != frame_job);
-  done_behind_compute: assert property (@(posedge clk) disable iff (!rst_n) done_advance |-> done_job != compute_job);
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> 3'(tail - done_job) != 3'd4);
+  fill_behind_tail: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_advance |-> fill_pending);
+  frame_behind_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_advance |-> frame_job != fill_job);
+  compute_behind_frame: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) compute_advance |-> compute_job != frame_job);
+  done_behind_compute: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done_advance |-> done_job != compute_job);
 
 endmodule

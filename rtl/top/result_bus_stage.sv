@@ -31,7 +31,7 @@ module result_bus_stage (
   end
 
   // The lanes load and send in lockstep, so lane 0 speaks for all
-  lanes_loaded_together: assert property (@(posedge clk) disable iff (!rst_n) out_loaded == 8'd0 || out_loaded == 8'hFF);
-  lanes_send_together: assert property (@(posedge clk) disable iff (!rst_n) res_word_valid == 8'd0 || res_word_valid == 8'hFF);
+  lanes_loaded_together: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_loaded == 8'd0 || out_loaded == 8'hFF);
+  lanes_send_together: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_word_valid == 8'd0 || res_word_valid == 8'hFF);
 
 endmodule

@@ -138,8 +138,8 @@ module result_collection (
 
   assign rows_filled = write_row - read_row;
 
-  fifo_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) arrived_valid |-> rows_filled < 5'd16);
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'd16);
-  grants_bounded: assert property (@(posedge clk) disable iff (!rst_n) arrived_loaded |-> grants <= 6'd31);
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrived_valid |-> rows_filled < 5'd16);
+  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 5'd16);
+  grants_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrived_loaded |-> grants <= 6'd31);
 
 endmodule

@@ -386,9 +386,9 @@ module scheduler #(
   end
 
   // Schedule invariants
-  norm_with_lanes_idle: assert property (@(posedge clk) disable iff (!rst_n) slot_end && norm_due |-> !any_busy);
-  compute_behind_fill: assert property (@(posedge clk) disable iff (!rst_n) 4'(done_count - compute_group) <= 4'd4);
-  group_start_released: assert property (@(posedge clk) disable iff (!rst_n) slot_end && issue && group_start |-> done_count != compute_group);
-  plan_settled: assert property (@(posedge clk) disable iff (!rst_n) slot_end |-> group_start == (next_step[6:0] == 7'd0));
+  norm_with_lanes_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_end && norm_due |-> !any_busy);
+  compute_behind_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 4'(done_count - compute_group) <= 4'd4);
+  group_start_released: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_end && issue && group_start |-> done_count != compute_group);
+  plan_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_end |-> group_start == (next_step[6:0] == 7'd0));
 
 endmodule

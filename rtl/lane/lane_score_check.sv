@@ -1,0 +1,108 @@
+// Score check: per bank, the tile's valid scores less the query times the key sums.
+// Tiles of the eight banks are visited interleaved, so we keep one running
+// difference per bank, restart it at entry 0 and test it at entry 15. A tile
+// without a valid position is not flagged.
+module lane_score_check (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               score_valid,
+  input  logic signed [42:0] score,
+  input  logic signed [44:0] key_sum_product,
+  input  logic               pos_valid,
+  input  logic               job_first,
+  input  logic [2:0]         bank,
+  input  logic [3:0]         entry,
+  input  logic [2:0]         group,
+  input  logic [31:0]        tol_score,
+  output logic               score_flag,
+  output logic [2:0]         score_flag_bank,
+  output logic [2:0]         score_flag_group
+);
+
+  logic signed [45:0] term;
+  logic               term_valid;
+  logic               term_pos_valid;
+  logic [2:0]         term_bank;
+  logic [3:0]         term_entry;
+  logic [2:0]         term_group;
+  logic [31:0]        tolerance;
+
+  logic signed [48:0] difference [8];
+  logic [7:0]         seen;
+  logic signed [48:0] total;
+  logic               total_seen;
+
+  logic signed [48:0] check_value;
+  logic               check_valid;
+  logic [2:0]         check_bank;
+  logic [2:0]         check_group;
+  logic signed [49:0] check_limit;
+
+  // score less key sum product
+  always_ff @(posedge clk) begin
+    term <= (pos_valid ? $signed({{3{score[42]}}, score}) : 46'sd0) - $signed({key_sum_product[44], key_sum_product});
+    term_bank <= bank;
+    term_entry <= entry;
+    term_group <= group;
+    term_pos_valid <= pos_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      tolerance <= '0;
+    end else begin
+      term_valid <= score_valid;
+      // The last check of the previous job is done by now, and the top still holds tol_score.
+      if (score_valid && job_first) begin
+        tolerance <= tol_score;
+      end
+    end
+  end
+
+  // running difference per bank
+  assign total = (term_entry == 4'd0 ? 49'sd0 : difference[term_bank]) + $signed({{3{term[45]}}, term});
+  assign total_seen = (term_entry == 4'd0 ? 1'b0 : seen[term_bank]) | term_pos_valid;
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      difference[term_bank] <= total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen <= '0;
+      check_valid <= 1'b0;
+    end else begin
+      if (term_valid) begin
+        seen[term_bank] <= total_seen;
+      end
+      check_valid <= term_valid & (term_entry == 4'd15) & total_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_value <= total;
+    check_bank <= term_bank;
+    check_group <= term_group;
+  end
+
+  // compare with the tolerance
+  assign check_limit = {18'd0, tolerance};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      score_flag <= 1'b0;
+      score_flag_bank <= '0;
+      score_flag_group <= '0;
+    end else begin
+      score_flag <= check_valid && (check_value > check_limit || check_value < -check_limit);
+      if (check_valid) begin
+        score_flag_bank <= check_bank;
+        score_flag_group <= check_group;
+      end
+    end
+  end
+
+endmodule
