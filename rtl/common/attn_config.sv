@@ -2,6 +2,6 @@
 package attn_config;
 
   // Elements a lane multiplies per cycle: 4, 8 or 16
-  localparam int LANE_WIDTH = 16;
+  localparam int LANE_WIDTH = 4;
 
 endpackage

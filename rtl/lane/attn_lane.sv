@@ -5,7 +5,7 @@
 // group and, in the step after a job's last value step, normalizes o into the
 // output buffer.
 module attn_lane #(
-  parameter int LANE_WIDTH = 16
+  parameter int LANE_WIDTH = attn_config::LANE_WIDTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Slice partition: one lane and its bank behind a registered fill port
 module attn_slice #(
-  parameter int LANE_WIDTH = 16
+  parameter int LANE_WIDTH = attn_config::LANE_WIDTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Register block: the register-port half in reg_clk and the register file in clk.
 module reg_block #(
-  parameter int LANE_WIDTH = 16
+  parameter int LANE_WIDTH = attn_config::LANE_WIDTH
 ) (
   input  logic        clk,
   input  logic        reg_clk,

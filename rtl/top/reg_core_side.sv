@@ -4,7 +4,7 @@
 // falls. The register file holds the job staging registers, START validation,
 // status, the interrupt registers, the sticky flag bitmaps and the job counter.
 module reg_core_side #(
-  parameter int LANE_WIDTH = 16
+  parameter int LANE_WIDTH = attn_config::LANE_WIDTH
 ) (
   input  logic        clk,
   input  logic        scan_en,

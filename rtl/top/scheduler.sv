@@ -4,7 +4,7 @@
 // issue registers turn the slot's key and value commands into bank reads, one
 // register set per bank, and into the shared lane control word (edge 0).
 module scheduler #(
-  parameter int LANE_WIDTH = 16
+  parameter int LANE_WIDTH = attn_config::LANE_WIDTH
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -3,9 +3,7 @@
 // at the centre issues bank reads and lane control, the crossbar rotates the
 // links between banks and lanes, and result collection at the east end turns
 // the lanes' output words into the result stream.
-module yorkton_attn #(
-  parameter int LANE_WIDTH = 16
-) (
+module yorkton_attn (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         reg_clk,
@@ -32,6 +30,8 @@ module yorkton_attn #(
   input  logic [8:0]   scan_in,
   output logic [8:0]   scan_out
 );
+
+  localparam int LANE_WIDTH = attn_config::LANE_WIDTH;
 
   // Resets
   logic       core_rst_n;
@@ -442,9 +442,7 @@ module yorkton_attn #(
   // Slices, with core scan chain i running through chain i of every slice
   logic [7:0][7:0] slice_scan_out;
 
-  attn_slice #(
-    .LANE_WIDTH(LANE_WIDTH)
-  ) u_slice_0 (
+  attn_slice u_slice_0 (
     .clk             (clk),
     .rst_n           (slice_rst_n[0]),
     .scan_en         (scan_en),
@@ -491,9 +489,7 @@ module yorkton_attn #(
     .out_busy        (out_busy[0])
   );
 
-  attn_slice #(
-    .LANE_WIDTH(LANE_WIDTH)
-  ) u_slice_1 (
+  attn_slice u_slice_1 (
     .clk             (clk),
     .rst_n           (slice_rst_n[1]),
     .scan_en         (scan_en),
@@ -540,9 +536,7 @@ module yorkton_attn #(
     .out_busy        (out_busy[1])
   );
 
-  attn_slice #(
-    .LANE_WIDTH(LANE_WIDTH)
-  ) u_slice_2 (
+  attn_slice u_slice_2 (
     .clk             (clk),
     .rst_n           (slice_rst_n[2]),
     .scan_en         (scan_en),
@@ -589,9 +583,7 @@ module yorkton_attn #(
     .out_busy        (out_busy[2])
   );
 
-  attn_slice #(
-    .LANE_WIDTH(LANE_WIDTH)
-  ) u_slice_3 (
+  attn_slice u_slice_3 (
     .clk             (clk),
     .rst_n           (slice_rst_n[3]),
     .scan_en         (scan_en),
@@ -638,9 +630,7 @@ module yorkton_attn #(
     .out_busy        (out_busy[3])
   );
 
-  attn_slice #(
-    .LANE_WIDTH(LANE_WIDTH)
-  ) u_slice_4 (
+  attn_slice u_slice_4 (
     .clk             (clk),
     .rst_n           (slice_rst_n[4]),
     .scan_en         (scan_en),
@@ -687,9 +677,7 @@ module yorkton_attn #(
     .out_busy        (out_busy[4])
   );
 
-  attn_slice #(
-    .LANE_WIDTH(LANE_WIDTH)
-  ) u_slice_5 (
+  attn_slice u_slice_5 (
     .clk             (clk),
     .rst_n           (slice_rst_n[5]),
     .scan_en         (scan_en),
@@ -736,9 +724,7 @@ module yorkton_attn #(
     .out_busy        (out_busy[5])
   );
 
-  attn_slice #(
-    .LANE_WIDTH(LANE_WIDTH)
-  ) u_slice_6 (
+  attn_slice u_slice_6 (
     .clk             (clk),
     .rst_n           (slice_rst_n[6]),
     .scan_en         (scan_en),
@@ -785,9 +771,7 @@ module yorkton_attn #(
     .out_busy        (out_busy[6])
   );
 
-  attn_slice #(
-    .LANE_WIDTH(LANE_WIDTH)
-  ) u_slice_7 (
+  attn_slice u_slice_7 (
     .clk             (clk),
     .rst_n           (slice_rst_n[7]),
     .scan_en         (scan_en),
