@@ -1,0 +1,31 @@
+# Synthesis with gatesyn, and the tool commands that other make files share
+
+SYNTH = gatesyn
+EQCHECK = eqcheck
+SIM = poppy
+BUILD ?= build
+
+# RTL of a level, as its design file lists it
+rtl_files = $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+
+RTL_attn_slice := $(call rtl_files,attn_slice)
+RTL_yorkton_attn := $(call rtl_files,yorkton_attn)
+
+# The slice's slow-corner timing view, once its layout has written one.
+# Without it the top treats the slices as black boxes with guessed pin times.
+SLICE_LIB ?=
+
+SYNTH_INPUTS = tools/synth.tcl tools/synth.mk $(wildcard constraints/*.sdc)
+
+$(BUILD)/attn_slice/synth.v: $(SYNTH_INPUTS) designs/attn_slice.json $(RTL_attn_slice)
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl attn_slice $(@D) $(RTL_attn_slice) > $(@D)/synth.log 2>&1 \
+	  || (tail -n 30 $(@D)/synth.log; exit 1)
+
+$(BUILD)/yorkton_attn/synth.v: $(SYNTH_INPUTS) designs/yorkton_attn.json $(RTL_yorkton_attn) $(SLICE_LIB)
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl yorkton_attn $(@D) $(if $(SLICE_LIB),-slice_lib $(SLICE_LIB)) $(RTL_yorkton_attn) \
+	  > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+
+.PHONY: synth
+synth: $(BUILD)/attn_slice/synth.v $(BUILD)/yorkton_attn/synth.v
