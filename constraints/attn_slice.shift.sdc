@@ -1,0 +1,14 @@
+# attn_slice in scan shift mode
+
+# Clock
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+
+source [file join [file dirname [info script]] attn_slice.sdc]
+
+# Scan ports
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$slice_edge -max [expr {round($clk_period * (1 - $share_scan))}] $scan_inputs
+set_input_delay {*}$slice_edge -min 0 $scan_inputs
+set_output_delay {*}$slice_edge -max [expr {round($clk_period * (1 - $share_scan))}] [get_ports scan_out*]
+set_output_delay {*}$slice_edge -min 0 [get_ports scan_out*]

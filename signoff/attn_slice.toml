@@ -1,0 +1,55 @@
+include = "signoff/attn_slice.limits.toml"
+design = "designs/attn_slice.json"
+
+[files]
+synth = "build/attn_slice/synth.v"
+def = "build/attn_slice/final.def"
+gds = "build/attn_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout"
+
+# Port budgets as the slice's constraints derive them from the floorplan
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["fill_*", "lane_*", "tol_*", "inj_*", "rst_n", "res_pull"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["bank_rdata", "score_flag*", "out_flag*", "res_word*", "out_loaded", "out_busy"]
+modes = ["func", "shift"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]

@@ -1,0 +1,33 @@
+include = "signoff/yorkton_attn.limits.toml"
+design = "designs/yorkton_attn.json"
+
+[files]
+synth = "build/yorkton_attn/synth.v"
+def = "build/yorkton_attn/final.def"
+gds = "build/yorkton_attn/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yorkton_attn.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yorkton_attn.shift.sdc"]
+
+[[macro]]
+name = "attn_slice"
+lef = "build/attn_slice/attn_slice.lef"
+gds = "build/attn_slice/final.gds"
+lib = { slow = "build/attn_slice/attn_slice_slow.lib", typical = "build/attn_slice/attn_slice_typical.lib", fast = "build/attn_slice/attn_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout"
