@@ -1,0 +1,99 @@
+# Yorkton-ATTN build
+
+BUILD ?= build
+SDC_attn_slice ?= constraints/attn_slice.func.sdc
+SDC_yorkton_attn ?= constraints/yorkton_attn.func.sdc
+
+.DEFAULT_GOAL := all
+
+-include tools/synth.mk
+-include tools/eqcheck.mk
+include tools/pnr.mk
+
+SLICE := $(BUILD)/attn_slice
+TOP := $(BUILD)/yorkton_attn
+FLOW_COMMON := flow/common.tcl flow/unit_plan.tcl flow/tracks.tcl
+OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# every result from committed files
+all: place abstracts check pictures
+
+# both netlists, from the synthesis include
+synthesize: $(SLICE)/synth.v $(TOP)/synth.v
+
+# the slice placed, with scan
+place-slice: $(SLICE)/placed.odb
+
+# the slice's LEF and timing views for the top
+abstracts: $(SLICE)/attn_slice.lef $(SLICE)/attn_slice_SS.lib $(SLICE)/attn_slice_FF.lib
+
+# the top placed, with scan
+place-top: $(TOP)/placed.odb
+
+# both levels placed
+place: place-slice place-top
+
+# floorplans alone
+floorplan: $(SLICE)/floorplan.odb $(TOP)/floorplan.odb
+
+# floorplan and scan targets of both levels, and the check seen to fail on a bad input
+check: $(SLICE)/check.log $(TOP)/check.log $(BUILD)/check_fails.log
+
+# a picture of each placed level
+pictures: $(SLICE)/placed.png $(TOP)/placed.png
+
+# Stages
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%/config.tcl $(FLOW_COMMON)
+	$(call pnr_stage,$*,floorplan,floorplan)
+
+$(BUILD)/%/taps.odb: $(BUILD)/%/floorplan.odb flow/taps.tcl
+	$(call pnr_stage,$*,taps,taps)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/taps.odb flow/pdn.tcl
+	$(call pnr_stage,$*,pdn,pdn)
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/pdn.odb flow/scan_swap.tcl
+	$(call pnr_stage,$*,scan_swap,scan_swap)
+
+$(BUILD)/%/global.odb: $(BUILD)/%/scan.odb flow/global_place.tcl
+	$(call pnr_stage,$*,global_place,global_place)
+
+$(BUILD)/%/stitched.odb: $(BUILD)/%/global.odb flow/scan_stitch.tcl
+	$(call pnr_stage,$*,scan_stitch,scan_stitch)
+
+$(BUILD)/%/placed.odb: $(BUILD)/%/stitched.odb flow/place.tcl
+	$(call pnr_stage,$*,place,place)
+
+$(TOP)/floorplan.odb: $(SLICE)/attn_slice.lef $(SLICE)/attn_slice_SS.lib $(SLICE)/attn_slice_FF.lib
+
+# Slice abstract: the LEF, then one session for each corner's timing view
+$(SLICE)/attn_slice.lef: $(SLICE)/placed.odb flow/abstract.tcl
+	$(call pnr_stage,attn_slice,abstract,abstract_lef,VIEW=lef)
+
+$(SLICE)/attn_slice_%.lib: $(SLICE)/placed.odb flow/abstract.tcl
+	$(call pnr_stage,attn_slice,abstract,abstract_$*,VIEW=$*)
+
+# Pictures
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* SLICE_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_PICTURE) -log $(BUILD)/$*/logs/picture.log flow/picture.tcl > /dev/null
+
+# Floorplan check
+$(BUILD)/%/check.log: $(BUILD)/%/placed.odb scripts/check_floorplan.tcl
+	LEVEL=$* DEF=$(BUILD)/$*/placed.def SLICE_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $@.part 2>&1 \
+	  || (cat $@.part; exit 1)
+	mv $@.part $@
+	grep -E "^(PASS|FAIL)" $@
+
+# The check must reject a top whose first fill pin has moved to the east edge.
+$(BUILD)/check_fails.log: $(TOP)/placed.odb scripts/check_floorplan.tcl scripts/move_pin.py
+	python3 scripts/move_pin.py $(TOP)/placed.def 'fill_data[0]' east $(BUILD)/moved_pin.def
+	if LEVEL=yorkton_attn DEF=$(BUILD)/moved_pin.def SLICE_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $@.part 2>&1; then \
+	  cat $@.part; echo "the check passed a moved pin"; exit 1; fi
+	grep "^FAIL pins_fill_west" $@.part
+	mv $@.part $@
+
+.PHONY: all synthesize place-slice abstracts place-top place floorplan check pictures
+.SECONDARY:

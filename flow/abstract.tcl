@@ -1,0 +1,27 @@
+# Slice abstract for the top: the LEF, or one corner's timing view
+# Each corner's view is written in a session of its own, since with several
+# corners loaded the fast view takes the slow clock-to-output.
+
+source [file join [file dirname [info script]] common.tcl]
+
+set view $::env(VIEW)
+
+if {$view eq "lef"} {
+  open_stage placed
+  # Every layer that the slice uses is closed over its whole outline, so the
+  # top routes across it on M7 alone.
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  exit
+}
+
+if {$view ni {SS FF}} {
+  fail "unknown view $view"
+}
+open_stage placed $view
+
+# The constraints leave out the port drivers when this is set, which would
+# otherwise be folded into every arc of the view.
+set ::skip_port_drivers 1
+read_constraints
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
