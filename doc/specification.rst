@@ -273,7 +273,10 @@ Top
 The fill path at the west end of the spine accepts the fill stream. It frames
 jobs from the job queue, works out each position's bank and index, and
 broadcasts query beats and bank writes on a 256-bit fill bus to every slice's
-fill port, because the crossbar links are busy during compute. It sends the
+fill port, because the crossbar links are busy during compute. The fill bus
+has a register at the middle of the spine and one beside each pair of slice
+columns, so every slice sees a beat the same number of cycles after it was
+accepted. It sends the
 tile closes at the end of a job and tells the scheduler when each group is
 complete.
 
@@ -462,13 +465,13 @@ Spine height
 Each band beside the keep-out carries its row's west slice (576 link wires,
 its result and address wires) and half the fill bus, about 760 wires. At the
 die centre the spine carries 2,304 link wires, the 256-bit fill bus, the west
-lanes' results and the bank addresses, about 2,850 wires. M4 and M6 have a
-pitch of 0.144 and 0.128 um in ASAP7, about 14.8 tracks per um of height
-together. Net of power straps (about 15%) that is 12.6 tracks per um, so 2,850
-wires at 70% use need 2,850 / (0.7 * 12.6) = 323 um of track height on two
-layers, which is 120 um of spine when M5 and M7 take the vertical taps and the
-remaining horizontal load moves to M2 and M7 near the centre. A 40 um band
-takes 40 * 12.6 = 504 tracks for about 760 wires on M4, M6 and M2 together.
+lanes' results and the bank addresses, about 2,850 wires. The horizontal
+layers are M2, M4 and M6. In the platform's technology LEF M4 has a pitch of
+0.048 um and M6 of 0.064 um, 36.5 tracks per um of height together. Net of
+power straps (about 15%) and at 70% use, that is 21.7 wires per um, so the
+2,850 wires need 131 um of M4 and M6. The spine is about 120 um tall and
+leaves the rest to M2, which the spine's cells share. A 40 um band beside the
+keep-out takes 40 * 21.7 = 868 wires on M4 and M6 for its 760.
 
 Slice
 ~~~~~

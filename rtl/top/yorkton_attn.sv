@@ -230,6 +230,82 @@ module yorkton_attn (
     .west_query_taken  (west_query_taken)
   );
 
+  // Column stages of the fill bus
+  // The west pair of columns holds slices 0, 1, 6 and 7, the east pair slices
+  // 2, 3, 4 and 5. A second register beside each pair keeps the 800 um run from
+  // the fill path to the far columns within one cycle per stage.
+  logic [7:0]        slice_fill_we;
+  logic [7:0]        slice_fill_qwe;
+  logic [7:0]        slice_fill_close;
+  logic [7:0][1:0]   slice_fill_beat;
+  logic [7:0][6:0]   slice_fill_index;
+  logic [7:0][255:0] slice_fill_data;
+  logic [3:0]        west_column_we;
+  logic [3:0]        west_column_qwe;
+  logic              west_column_close;
+  logic [1:0]        west_column_beat;
+  logic [6:0]        west_column_index;
+  logic [255:0]      west_column_data;
+  logic [3:0]        east_column_we;
+  logic [3:0]        east_column_qwe;
+  logic              east_column_close;
+  logic [1:0]        east_column_beat;
+  logic [6:0]        east_column_index;
+  logic [255:0]      east_column_data;
+
+  fill_column_stage u_fill_west_columns (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .spine_we   ({fill_we[7], fill_we[6], fill_we[1], fill_we[0]}),
+    .spine_qwe  ({fill_qwe[7], fill_qwe[6], fill_qwe[1], fill_qwe[0]}),
+    .spine_close(fill_close),
+    .spine_beat (fill_beat),
+    .spine_index(fill_index),
+    .spine_data (fill_bus_data),
+    .fill_we    (west_column_we),
+    .fill_qwe   (west_column_qwe),
+    .fill_close (west_column_close),
+    .fill_beat  (west_column_beat),
+    .fill_index (west_column_index),
+    .fill_data  (west_column_data)
+  );
+
+  fill_column_stage u_fill_east_columns (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .spine_we   ({fill_we[5], fill_we[4], fill_we[3], fill_we[2]}),
+    .spine_qwe  ({fill_qwe[5], fill_qwe[4], fill_qwe[3], fill_qwe[2]}),
+    .spine_close(fill_close),
+    .spine_beat (fill_beat),
+    .spine_index(fill_index),
+    .spine_data (fill_bus_data),
+    .fill_we    (east_column_we),
+    .fill_qwe   (east_column_qwe),
+    .fill_close (east_column_close),
+    .fill_beat  (east_column_beat),
+    .fill_index (east_column_index),
+    .fill_data  (east_column_data)
+  );
+
+  assign slice_fill_we  = {west_column_we[3:2], east_column_we, west_column_we[1:0]};
+  assign slice_fill_qwe = {west_column_qwe[3:2], east_column_qwe, west_column_qwe[1:0]};
+
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slice == 0 || slice == 1 || slice == 6 || slice == 7) begin
+        slice_fill_close[slice] = west_column_close;
+        slice_fill_beat[slice]  = west_column_beat;
+        slice_fill_index[slice] = west_column_index;
+        slice_fill_data[slice]  = west_column_data;
+      end else begin
+        slice_fill_close[slice] = east_column_close;
+        slice_fill_beat[slice]  = east_column_beat;
+        slice_fill_index[slice] = east_column_index;
+        slice_fill_data[slice]  = east_column_data;
+      end
+    end
+  end
+
   // Scheduler
   logic [7:0]       out_busy;
   logic [7:0]       rd_key;
@@ -449,12 +525,12 @@ module yorkton_attn (
     .test_mode       (test_mode),
     .scan_in         (scan_in[7:0]),
     .scan_out        (slice_scan_out[0]),
-    .fill_we         (fill_we[0]),
-    .fill_qwe        (fill_qwe[0]),
-    .fill_close      (fill_close),
-    .fill_beat       (fill_beat),
-    .fill_index      (fill_index),
-    .fill_data       (fill_bus_data),
+    .fill_we         (slice_fill_we[0]),
+    .fill_qwe        (slice_fill_qwe[0]),
+    .fill_close      (slice_fill_close[0]),
+    .fill_beat       (slice_fill_beat[0]),
+    .fill_index      (slice_fill_index[0]),
+    .fill_data       (slice_fill_data[0]),
     .rd_key          (rd_key[0]),
     .rd_val          (rd_val[0]),
     .rd_beat         (rd_beat[0]),
@@ -496,12 +572,12 @@ module yorkton_attn (
     .test_mode       (test_mode),
     .scan_in         (slice_scan_out[0]),
     .scan_out        (slice_scan_out[1]),
-    .fill_we         (fill_we[1]),
-    .fill_qwe        (fill_qwe[1]),
-    .fill_close      (fill_close),
-    .fill_beat       (fill_beat),
-    .fill_index      (fill_index),
-    .fill_data       (fill_bus_data),
+    .fill_we         (slice_fill_we[1]),
+    .fill_qwe        (slice_fill_qwe[1]),
+    .fill_close      (slice_fill_close[1]),
+    .fill_beat       (slice_fill_beat[1]),
+    .fill_index      (slice_fill_index[1]),
+    .fill_data       (slice_fill_data[1]),
     .rd_key          (rd_key[1]),
     .rd_val          (rd_val[1]),
     .rd_beat         (rd_beat[1]),
@@ -543,12 +619,12 @@ module yorkton_attn (
     .test_mode       (test_mode),
     .scan_in         (slice_scan_out[1]),
     .scan_out        (slice_scan_out[2]),
-    .fill_we         (fill_we[2]),
-    .fill_qwe        (fill_qwe[2]),
-    .fill_close      (fill_close),
-    .fill_beat       (fill_beat),
-    .fill_index      (fill_index),
-    .fill_data       (fill_bus_data),
+    .fill_we         (slice_fill_we[2]),
+    .fill_qwe        (slice_fill_qwe[2]),
+    .fill_close      (slice_fill_close[2]),
+    .fill_beat       (slice_fill_beat[2]),
+    .fill_index      (slice_fill_index[2]),
+    .fill_data       (slice_fill_data[2]),
     .rd_key          (rd_key[2]),
     .rd_val          (rd_val[2]),
     .rd_beat         (rd_beat[2]),
@@ -590,12 +666,12 @@ module yorkton_attn (
     .test_mode       (test_mode),
     .scan_in         (slice_scan_out[2]),
     .scan_out        (slice_scan_out[3]),
-    .fill_we         (fill_we[3]),
-    .fill_qwe        (fill_qwe[3]),
-    .fill_close      (fill_close),
-    .fill_beat       (fill_beat),
-    .fill_index      (fill_index),
-    .fill_data       (fill_bus_data),
+    .fill_we         (slice_fill_we[3]),
+    .fill_qwe        (slice_fill_qwe[3]),
+    .fill_close      (slice_fill_close[3]),
+    .fill_beat       (slice_fill_beat[3]),
+    .fill_index      (slice_fill_index[3]),
+    .fill_data       (slice_fill_data[3]),
     .rd_key          (rd_key[3]),
     .rd_val          (rd_val[3]),
     .rd_beat         (rd_beat[3]),
@@ -637,12 +713,12 @@ module yorkton_attn (
     .test_mode       (test_mode),
     .scan_in         (slice_scan_out[3]),
     .scan_out        (slice_scan_out[4]),
-    .fill_we         (fill_we[4]),
-    .fill_qwe        (fill_qwe[4]),
-    .fill_close      (fill_close),
-    .fill_beat       (fill_beat),
-    .fill_index      (fill_index),
-    .fill_data       (fill_bus_data),
+    .fill_we         (slice_fill_we[4]),
+    .fill_qwe        (slice_fill_qwe[4]),
+    .fill_close      (slice_fill_close[4]),
+    .fill_beat       (slice_fill_beat[4]),
+    .fill_index      (slice_fill_index[4]),
+    .fill_data       (slice_fill_data[4]),
     .rd_key          (rd_key[4]),
     .rd_val          (rd_val[4]),
     .rd_beat         (rd_beat[4]),
@@ -684,12 +760,12 @@ module yorkton_attn (
     .test_mode       (test_mode),
     .scan_in         (slice_scan_out[4]),
     .scan_out        (slice_scan_out[5]),
-    .fill_we         (fill_we[5]),
-    .fill_qwe        (fill_qwe[5]),
-    .fill_close      (fill_close),
-    .fill_beat       (fill_beat),
-    .fill_index      (fill_index),
-    .fill_data       (fill_bus_data),
+    .fill_we         (slice_fill_we[5]),
+    .fill_qwe        (slice_fill_qwe[5]),
+    .fill_close      (slice_fill_close[5]),
+    .fill_beat       (slice_fill_beat[5]),
+    .fill_index      (slice_fill_index[5]),
+    .fill_data       (slice_fill_data[5]),
     .rd_key          (rd_key[5]),
     .rd_val          (rd_val[5]),
     .rd_beat         (rd_beat[5]),
@@ -731,12 +807,12 @@ module yorkton_attn (
     .test_mode       (test_mode),
     .scan_in         (slice_scan_out[5]),
     .scan_out        (slice_scan_out[6]),
-    .fill_we         (fill_we[6]),
-    .fill_qwe        (fill_qwe[6]),
-    .fill_close      (fill_close),
-    .fill_beat       (fill_beat),
-    .fill_index      (fill_index),
-    .fill_data       (fill_bus_data),
+    .fill_we         (slice_fill_we[6]),
+    .fill_qwe        (slice_fill_qwe[6]),
+    .fill_close      (slice_fill_close[6]),
+    .fill_beat       (slice_fill_beat[6]),
+    .fill_index      (slice_fill_index[6]),
+    .fill_data       (slice_fill_data[6]),
     .rd_key          (rd_key[6]),
     .rd_val          (rd_val[6]),
     .rd_beat         (rd_beat[6]),
@@ -778,12 +854,12 @@ module yorkton_attn (
     .test_mode       (test_mode),
     .scan_in         (slice_scan_out[6]),
     .scan_out        (slice_scan_out[7]),
-    .fill_we         (fill_we[7]),
-    .fill_qwe        (fill_qwe[7]),
-    .fill_close      (fill_close),
-    .fill_beat       (fill_beat),
-    .fill_index      (fill_index),
-    .fill_data       (fill_bus_data),
+    .fill_we         (slice_fill_we[7]),
+    .fill_qwe        (slice_fill_qwe[7]),
+    .fill_close      (slice_fill_close[7]),
+    .fill_beat       (slice_fill_beat[7]),
+    .fill_index      (slice_fill_index[7]),
+    .fill_data       (slice_fill_data[7]),
     .rd_key          (rd_key[7]),
     .rd_val          (rd_val[7]),
     .rd_beat         (rd_beat[7]),
