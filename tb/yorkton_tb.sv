@@ -387,7 +387,6 @@ module yorkton_tb;
 
   function automatic logic [31:0] status_word(bit busy, int queued, bit nan_seen,
                                               bit start_dropped, bit len_error);
-    /*verilator no_inline_task*/
     return {25'd0, len_error, start_dropped, nan_seen, 3'(queued), busy};
   endfunction
 

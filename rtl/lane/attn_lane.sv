@@ -128,8 +128,9 @@ module attn_lane #(
   logic [511:0] active_query;
   logic         take_query;
 
-  // We copy on the raw first beat, so the job's first score already uses the new query.
-  assign take_query = lane_key_valid & lane_job_first & (lane_beat == 2'd0);
+  // We copy once the job's first beat is in the input register, so that cycle's
+  // chunk and checksum query read the second register directly.
+  assign take_query = key_valid & key_job_first & (key_beat == 2'd0);
 
   clock_gate u_next_low_gate (
     .clk       (clk),
@@ -190,15 +191,23 @@ module attn_lane #(
   end
 
   // raw score
-  logic [8*LANE_WIDTH-1:0] key_elements;
-  logic signed [42:0]      score;
-  logic                    score_valid;
+  logic [8*LANE_WIDTH-1:0]                  key_elements;
+  logic [STEP_CYCLES-1:0][8*LANE_WIDTH-1:0] query_chunks;
+  logic [8*LANE_WIDTH-1:0]                  query_elements;
+  logic signed [42:0]                       score;
+  logic                                     score_valid;
 
   if (BEAT_CYCLES == 1) begin : g_whole_key
     assign key_elements = key_word;
   end else begin : g_key_chunk
-    assign key_elements = key_word[8*LANE_WIDTH*key_chunk +: 8*LANE_WIDTH];
+    logic [BEAT_CYCLES-1:0][8*LANE_WIDTH-1:0] key_chunks;
+
+    assign key_chunks = key_word;
+    assign key_elements = key_chunks[key_chunk];
   end
+
+  assign query_chunks = active_query;
+  assign query_elements = take_query ? next_query_low[8*LANE_WIDTH-1:0] : query_chunks[key_slot];
 
   lane_score #(
     .WIDTH (LANE_WIDTH)
@@ -208,7 +217,7 @@ module attn_lane #(
     .chunk_valid (key_active),
     .chunk_first (key_slot == '0),
     .chunk_last  (key_slot == LAST_SLOT),
-    .query       (active_query[8*LANE_WIDTH*key_slot +: 8*LANE_WIDTH]),
+    .query       (query_elements),
     .key         (key_elements),
     .score       (score),
     .score_valid (score_valid)
@@ -216,13 +225,20 @@ module attn_lane #(
 
   // checksum word
   logic [31:0]        row_sum;
+  logic               checksum_load;
+  logic [15:0][31:0]  query_words;
+  logic [15:0][31:0]  next_query_words;
   logic [31:0]        checksum_query;
   logic signed [44:0] key_sum_product;
 
+  assign checksum_load = key_valid & (key_beat == 2'd0);
+  assign query_words = active_query;
+  assign next_query_words = {next_query_high, next_query_low};
+  assign checksum_query = take_query ? next_query_words[key_entry] : query_words[key_entry];
+
   always_ff @(posedge clk) begin
-    if (key_valid && key_beat == 2'd0) begin
+    if (checksum_load) begin
       row_sum <= checksum_word;
-      checksum_query <= active_query[32*key_entry +: 32];
     end
   end
 
@@ -232,6 +248,7 @@ module attn_lane #(
     .key_valid     (key_valid),
     .key_beat      (key_beat),
     .checksum_word (checksum_word),
+    .query_load    (checksum_load),
     .query         (checksum_query),
     .product       (key_sum_product)
   );
@@ -328,7 +345,7 @@ module attn_lane #(
   logic [15:0] head_p;
   logic [15:0] head_alpha;
 
-  assign take_step = lane_val_valid & (lane_beat == 2'd0);
+  assign take_step = value_valid & (value_beat == 2'd0);
 
   lane_step_queue u_step_queue (
     .clk               (clk),
@@ -355,6 +372,8 @@ module attn_lane #(
   );
 
   // value step
+  // The queue's head is taken in the step's first value cycle, so that cycle
+  // reads the head directly and the update registers serve the cycles after.
   logic        update_pos_valid;
   logic        update_job_last;
   logic        update_group_last;
@@ -363,6 +382,10 @@ module attn_lane #(
   logic [15:0] update_p;
   logic [15:0] update_alpha;
   logic        update_alpha_zero;
+  logic        current_pos_valid;
+  logic [15:0] current_p;
+  logic [15:0] current_alpha;
+  logic        current_alpha_zero;
   logic [31:0] job_tolerance;
 
   always_ff @(posedge clk) begin
@@ -394,6 +417,11 @@ module attn_lane #(
     end
   end
 
+  assign current_pos_valid = take_step ? head_pos_valid : update_pos_valid;
+  assign current_p = take_step ? head_p : update_p;
+  assign current_alpha = take_step ? head_alpha : update_alpha;
+  assign current_alpha_zero = take_step ? (head_alpha == 16'd0) : update_alpha_zero;
+
   // value chunk sequence
   logic                  value_running;
   logic [CHUNK_BITS-1:0] value_chunk_count;
@@ -420,28 +448,26 @@ module attn_lane #(
   end
 
   // normalization pass
+  // A slot's result reaches the output buffer five cycles after its read: two
+  // for the product and three for the rounding.
   logic                 norm_start;
   logic                 norm_running;
   logic [SLOT_BITS-1:0] norm_slot;
-  logic                 norm_multiply;
-  logic                 norm_multiply_last;
-  logic                 norm_rounding;
-  logic                 norm_rounding_last;
+  logic [4:0]           norm_stage;
+  logic [4:0]           norm_stage_last;
   logic                 norm_load;
   logic                 norm_load_last;
 
   assign norm_start = step_end & update_job_last;
+  assign norm_load = norm_stage[4];
+  assign norm_load_last = norm_stage_last[4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       norm_running <= 1'b0;
       norm_slot <= '0;
-      norm_multiply <= 1'b0;
-      norm_multiply_last <= 1'b0;
-      norm_rounding <= 1'b0;
-      norm_rounding_last <= 1'b0;
-      norm_load <= 1'b0;
-      norm_load_last <= 1'b0;
+      norm_stage <= '0;
+      norm_stage_last <= '0;
     end else begin
       if (norm_start) begin
         norm_running <= 1'b1;
@@ -450,20 +476,20 @@ module attn_lane #(
         norm_running <= (norm_slot != LAST_SLOT);
         norm_slot <= norm_slot + 1'b1;
       end
-      norm_multiply <= norm_running;
-      norm_multiply_last <= norm_running & (norm_slot == LAST_SLOT);
-      norm_rounding <= norm_multiply;
-      norm_rounding_last <= norm_multiply_last;
-      norm_load <= norm_rounding;
-      norm_load_last <= norm_rounding_last;
+      norm_stage <= {norm_stage[3:0], norm_running};
+      norm_stage_last <= {norm_stage_last[3:0], norm_running & (norm_slot == LAST_SLOT)};
     end
   end
 
   // accumulator write-back
+  // A slot is written at the end of the third cycle after its read, just before
+  // its next read at a step of four cycles.
   logic                   read_cycle;
   logic [SLOT_BITS-1:0]   read_slot;
   logic                   multiply_write;
   logic [SLOT_BITS-1:0]   multiply_slot;
+  logic                   product_write;
+  logic [SLOT_BITS-1:0]   product_slot;
   logic                   write_enable;
   logic [SLOT_BITS-1:0]   write_slot;
   logic [STEP_CYCLES-1:0] slot_clk;
@@ -472,24 +498,28 @@ module attn_lane #(
 
   assign read_cycle = value_active | norm_running;
   assign read_slot = norm_running ? norm_slot : value_slot;
+  assign unit_factor = norm_running ? reciprocal : current_alpha;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       multiply_write <= 1'b0;
       multiply_slot <= '0;
+      product_write <= 1'b0;
+      product_slot <= '0;
       write_enable <= 1'b0;
       write_slot <= '0;
     end else begin
-      multiply_write <= value_active & update_pos_valid;
+      multiply_write <= value_active & current_pos_valid;
       multiply_slot <= value_slot;
-      write_enable <= multiply_write;
-      write_slot <= multiply_slot;
+      product_write <= multiply_write;
+      product_slot <= multiply_slot;
+      write_enable <= product_write;
+      write_slot <= product_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    unit_factor <= norm_running ? reciprocal : update_alpha;
-    unit_p <= update_p;
+    unit_p <= current_p;
   end
 
   for (genvar s = 0; s < STEP_CYCLES; s++) begin : g_slot_gate
@@ -509,7 +539,10 @@ module attn_lane #(
   if (BEAT_CYCLES == 1) begin : g_whole_value
     assign value_elements = value_word;
   end else begin : g_value_chunk
-    assign value_elements = value_word[8*LANE_WIDTH*value_chunk +: 8*LANE_WIDTH];
+    logic [BEAT_CYCLES-1:0][8*LANE_WIDTH-1:0] value_chunks;
+
+    assign value_chunks = value_word;
+    assign value_elements = value_chunks[value_chunk];
   end
 
   for (genvar u = 0; u < LANE_WIDTH; u++) begin : g_unit
@@ -520,7 +553,7 @@ module attn_lane #(
       .slot_clk         (slot_clk),
       .read_slot        (read_slot),
       .normalize        (norm_running),
-      .alpha_zero       (update_alpha_zero),
+      .alpha_zero       (current_alpha_zero),
       .value_code       (value_elements[8*u +: 8]),
       .factor           (unit_factor),
       .p                (unit_p),

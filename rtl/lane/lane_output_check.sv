@@ -2,7 +2,7 @@
 // We sum the accumulators as they are read in the pass that follows the group's
 // last update, compare the sum with c and load it into c. The update of c for a
 // value step starts two cycles after the step's last slot, so that a step right
-// after a group end already sees the new c.
+// after a group end already sees the new c, and writes c three cycles later.
 module lane_output_check #(
   parameter int WIDTH = 16
 ) (
@@ -37,6 +37,11 @@ module lane_output_check #(
 
   logic signed [41:0] checksum;
   logic signed [41:0] checksum_source;
+  logic signed [41:0] checksum_operand;
+  logic               operand_write;
+  logic signed [46:0] checksum_partial [4];
+  logic signed [36:0] row_partial [4];
+  logic               product_write;
   logic signed [57:0] checksum_product;
   logic signed [47:0] row_product;
   logic               checksum_write;
@@ -83,19 +88,37 @@ module lane_output_check #(
   end
 
   // update of c
+  // We register the source of c first, so that the select on the pass's sum
+  // stays out of the multiplier's cycle.
   assign checksum_source = sum_done ? output_sum : checksum;
 
   always_ff @(posedge clk) begin
-    checksum_product <= (update_alpha_zero ? 42'sd0 : checksum_source) * $signed({1'b0, update_alpha});
-    row_product <= $signed({1'b0, update_p}) * $signed(update_row_sum);
+    checksum_operand <= update_alpha_zero ? 42'sd0 : checksum_source;
+  end
+
+  // c times alpha and p times VS, by four-bit digits of alpha and p
+  for (genvar k = 0; k < 4; k++) begin : g_product
+    always_ff @(posedge clk) begin
+      checksum_partial[k] <= checksum_operand * $signed({1'b0, update_alpha[4*k +: 4]});
+      row_partial[k] <= $signed({1'b0, update_p[4*k +: 4]}) * $signed(update_row_sum);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    checksum_product <= (checksum_partial[3] <<< 12) + (checksum_partial[2] <<< 8) + (checksum_partial[1] <<< 4) + checksum_partial[0];
+    row_product <= (row_partial[3] <<< 12) + (row_partial[2] <<< 8) + (row_partial[1] <<< 4) + row_partial[0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      operand_write <= 1'b0;
+      product_write <= 1'b0;
       checksum_write <= 1'b0;
       checksum <= '0;
     end else begin
-      checksum_write <= update_start & update_pos_valid;
+      operand_write <= update_start & update_pos_valid;
+      product_write <= operand_write;
+      checksum_write <= product_write;
       if (checksum_write) begin
         checksum <= $signed(checksum_product[56:15]) + $signed(row_product[47:8]);
       end else if (sum_done) begin

@@ -1,7 +1,8 @@
 // Score check: per bank, the tile's valid scores less the query times the key sums.
 // Tiles of the eight banks are visited interleaved, so we keep one running
 // difference per bank, restart it at entry 0 and test it at entry 15. A tile
-// without a valid position is not flagged.
+// without a valid position is not flagged. The score waits a cycle for the key
+// sum product, which settles one cycle after the score.
 module lane_score_check (
   input  logic               clk,
   input  logic               rst_n,
@@ -18,6 +19,14 @@ module lane_score_check (
   output logic [2:0]         score_flag_bank,
   output logic [2:0]         score_flag_group
 );
+
+  logic signed [42:0] held_score;
+  logic               held_valid;
+  logic               held_pos_valid;
+  logic               held_job_first;
+  logic [2:0]         held_bank;
+  logic [3:0]         held_entry;
+  logic [2:0]         held_group;
 
   logic signed [45:0] term;
   logic               term_valid;
@@ -38,23 +47,35 @@ module lane_score_check (
   logic [2:0]         check_group;
   logic signed [49:0] check_limit;
 
+  // held score
+  always_ff @(posedge clk) begin
+    held_score <= score;
+    held_pos_valid <= pos_valid;
+    held_job_first <= job_first;
+    held_bank <= bank;
+    held_entry <= entry;
+    held_group <= group;
+  end
+
   // score less key sum product
   always_ff @(posedge clk) begin
-    term <= (pos_valid ? $signed({{3{score[42]}}, score}) : 46'sd0) - $signed({key_sum_product[44], key_sum_product});
-    term_bank <= bank;
-    term_entry <= entry;
-    term_group <= group;
-    term_pos_valid <= pos_valid;
+    term <= (held_pos_valid ? $signed({{3{held_score[42]}}, held_score}) : 46'sd0) - $signed({key_sum_product[44], key_sum_product});
+    term_bank <= held_bank;
+    term_entry <= held_entry;
+    term_group <= held_group;
+    term_pos_valid <= held_pos_valid;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held_valid <= 1'b0;
       term_valid <= 1'b0;
       tolerance <= '0;
     end else begin
-      term_valid <= score_valid;
+      held_valid <= score_valid;
+      term_valid <= held_valid;
       // The last check of the previous job is done by now, and the top still holds tol_score.
-      if (score_valid && job_first) begin
+      if (held_valid && held_job_first) begin
         tolerance <= tol_score;
       end
     end

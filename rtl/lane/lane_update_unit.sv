@@ -1,8 +1,9 @@
 // One update unit: SLOTS output accumulators o with their update and normalization.
 // A value cycle reads the slot's accumulator, the next cycle multiplies it by
-// alpha and forms floor(p * V / 2^8), and the third adds both and writes the
-// slot back, before the step after reads it again. A normalization cycle runs
-// |o| * R through the same multiplier and on to BF16 rounding.
+// each four-bit digit of alpha and forms p * V, the third adds the four
+// products and floors p * V / 2^8, and the fourth adds both and writes the slot
+// back, before the step after reads it again. A normalization cycle runs
+// |o| * R through the same multipliers and on to BF16 rounding.
 module lane_update_unit #(
   parameter int SLOTS = 4
 ) (
@@ -21,15 +22,23 @@ module lane_update_unit #(
 
   logic signed [35:0] accumulator [SLOTS];
 
+  logic               code_sign;
+  logic [3:0]         code_mantissa;
+  logic [3:0]         code_shift;
+
   logic signed [35:0] operand;
   logic               inverted;
-  logic [7:0]         operand_value_code;
-
+  logic [15:0]        operand_factor;
   logic               value_sign;
   logic [3:0]         value_mantissa;
   logic [3:0]         value_shift;
+
+  logic signed [40:0] partial [4];
+  logic               partial_inverted;
   logic [19:0]        scaled_p;
+  logic [33:0]        shifted_p;
   logic [33:0]        weighted;
+  logic               weighted_sign;
   logic signed [34:0] weighted_signed;
 
   logic signed [51:0] product;
@@ -40,7 +49,16 @@ module lane_update_unit #(
 
   assign read_value = accumulator[read_slot];
 
+  // read stage
+  lane_e4m3_decode u_value (
+    .code     (value_code),
+    .sign     (code_sign),
+    .mantissa (code_mantissa),
+    .shift    (code_shift)
+  );
+
   // A negative o is inverted for normalization, and R is added once to the product to make |o| * R.
+  // Each unit keeps its own copy of the factor, which keeps the fan-out of its bits to one multiplier.
   always_ff @(posedge clk) begin
     if (normalize && read_value[35]) begin
       operand <= ~read_value;
@@ -50,25 +68,39 @@ module lane_update_unit #(
       operand <= read_value;
     end
     inverted <= normalize & read_value[35];
-    operand_value_code <= value_code;
+    operand_factor <= factor;
+    value_sign <= code_sign;
+    value_mantissa <= code_mantissa;
+    value_shift <= code_shift;
   end
 
-  // o times alpha or |o| times R, and floor(p * V / 2^8)
-  lane_e4m3_decode u_value (
-    .code     (operand_value_code),
-    .sign     (value_sign),
-    .mantissa (value_mantissa),
-    .shift    (value_shift)
-  );
+  // partial products and p * V
+  always_ff @(posedge clk) begin
+    partial[0] <= operand * $signed({1'b0, operand_factor[3:0]}) + $signed({25'd0, inverted ? operand_factor : 16'd0});
+  end
+
+  for (genvar k = 1; k < 4; k++) begin : g_partial
+    always_ff @(posedge clk) begin
+      partial[k] <= operand * $signed({1'b0, operand_factor[4*k +: 4]});
+    end
+  end
 
   assign scaled_p = p * value_mantissa;
-  assign weighted = {14'd0, scaled_p} << value_shift;
-  assign weighted_signed = value_sign ? -$signed({1'b0, weighted}) : $signed({1'b0, weighted});
+  assign shifted_p = {14'd0, scaled_p} << value_shift;
 
   always_ff @(posedge clk) begin
-    product <= operand * $signed({1'b0, factor}) + $signed({36'd0, inverted ? factor : 16'd0});
+    partial_inverted <= inverted;
+    weighted <= shifted_p;
+    weighted_sign <= value_sign;
+  end
+
+  // product and floor(p * V / 2^8)
+  assign weighted_signed = weighted_sign ? -$signed({1'b0, weighted}) : $signed({1'b0, weighted});
+
+  always_ff @(posedge clk) begin
+    product <= (partial[3] <<< 12) + (partial[2] <<< 8) + (partial[1] <<< 4) + partial[0];
     weighted_value <= weighted_signed[34:8];
-    product_sign <= inverted;
+    product_sign <= partial_inverted;
   end
 
   // write back

@@ -18,16 +18,16 @@ module bank_checksum (
   output logic [63:0]  write_data
 );
 
+  // The exponent 0 is shifted like 1, without the hidden bit, and the bit
+  // shifted in below is dropped, which keeps a decrement off the shift.
   function automatic logic [17:0] magnitude(input logic [6:0] code);
-    logic [17:0] result;
-    if (code[6:0] == 7'h7F) begin
-      result = '0;
-    end else if (code[6:3] == 4'd0) begin
-      result = {15'd0, code[2:0]};
-    end else begin
-      result = {14'd0, 1'b1, code[2:0]} << (code[6:3] - 4'd1);
-    end
-    return result;
+    logic        normal;
+    logic [3:0]  shift;
+    logic [18:0] shifted;
+    normal = (code[6:3] != 4'd0);
+    shift = {code[6:4], code[3] | !normal};
+    shifted = {15'd0, normal, code[2:0]} << shift;
+    return (code == 7'h7F) ? 18'd0 : shifted[18:1];
   endfunction
 
   // Elements as integers
@@ -51,6 +51,8 @@ module bank_checksum (
   logic [2:0] pending_tile;
   logic       copy;
   logic       busy;
+  logic       value_valid;
+  logic       beat_valid;
 
   assign key_write = fill_we && !fill_beat[1];
   assign value_write = fill_we && fill_beat[1];
@@ -59,7 +61,9 @@ module bank_checksum (
   // A job whose last tile in this bank filled up has closed it already, so we
   // drop the end-of-job close for that tile rather than write it again empty.
   assign close = last_entry_done || (fill_close && !(closed && fill_index[6:4] == closed_tile));
-  assign copy = close_pending && !busy;
+  // The copy also waits for value beats still in the row pipeline, so that the
+  // closing tile's last row sum is in place before its write-out starts.
+  assign copy = close_pending && !busy && !value_valid && !beat_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,70 +89,62 @@ module bank_checksum (
   end
 
   // Key sums
-  // One adder per dimension serves both key beats.
+  // One adder per dimension serves both key beats. The two halves rotate: a
+  // key beat adds into the front sum and swaps it with the back one, so no
+  // select sits before the adder. After a whole position the front sum holds
+  // dimensions 0 to 31 and the back sum dimensions 32 to 63.
   logic        key_clear;
-  logic        low_clk;
-  logic        high_clk;
-  logic [23:0] key_sum_low [32];
-  logic [23:0] key_sum_high [32];
+  logic        key_clk;
+  logic [23:0] key_sum_front [32];
+  logic [23:0] key_sum_back [32];
 
   assign key_clear = copy || !rst_n;
 
-  clock_gate u_low_gate (
+  clock_gate u_key_gate (
     .clk      (clk),
-    .enable   ((key_write && !fill_beat[0]) || key_clear),
+    .enable   (key_write || key_clear),
     .scan_en  (scan_en),
-    .gated_clk(low_clk)
-  );
-
-  clock_gate u_high_gate (
-    .clk      (clk),
-    .enable   ((key_write && fill_beat[0]) || key_clear),
-    .scan_en  (scan_en),
-    .gated_clk(high_clk)
+    .gated_clk(key_clk)
   );
 
   for (genvar dimension = 0; dimension < 32; dimension++) begin : g_key_sum
     logic [23:0] sum;
 
-    assign sum = (fill_beat[0] ? key_sum_high[dimension] : key_sum_low[dimension])
+    assign sum = key_sum_front[dimension]
                + {{5{term[dimension][18]}}, term[dimension]}
                + 24'(negative[dimension]);
 
-    always_ff @(posedge low_clk) begin
-      key_sum_low[dimension] <= key_clear ? '0 : sum;
-    end
-
-    always_ff @(posedge high_clk) begin
-      key_sum_high[dimension] <= key_clear ? '0 : sum;
+    always_ff @(posedge key_clk) begin
+      if (key_clear) begin
+        key_sum_front[dimension] <= '0;
+        key_sum_back[dimension] <= '0;
+      end else begin
+        key_sum_front[dimension] <= key_sum_back[dimension];
+        key_sum_back[dimension] <= sum;
+      end
     end
   end
 
   // Row sums, first stage
-  // Each group adds four elements of a value beat.
-  logic        group_clk;
-  logic        value_valid;
+  // Each pair adds two elements of a value beat.
+  logic        pair_clk;
   logic        value_last;
   logic [3:0]  value_entry;
-  logic [20:0] group_sum [8];
+  logic [19:0] pair_sum [16];
 
-  clock_gate u_group_gate (
+  clock_gate u_pair_gate (
     .clk      (clk),
     .enable   (value_write),
     .scan_en  (scan_en),
-    .gated_clk(group_clk)
+    .gated_clk(pair_clk)
   );
 
-  for (genvar group = 0; group < 8; group++) begin : g_group
-    always_ff @(posedge group_clk) begin
-      group_sum[group] <= {{2{term[4*group][18]}}, term[4*group]}
-                        + {{2{term[4*group+1][18]}}, term[4*group+1]}
-                        + {{2{term[4*group+2][18]}}, term[4*group+2]}
-                        + {{2{term[4*group+3][18]}}, term[4*group+3]}
-                        + 21'(negative[4*group])
-                        + 21'(negative[4*group+1])
-                        + 21'(negative[4*group+2])
-                        + 21'(negative[4*group+3]);
+  for (genvar pair = 0; pair < 16; pair++) begin : g_pair
+    always_ff @(posedge pair_clk) begin
+      pair_sum[pair] <= {term[2*pair][18], term[2*pair]}
+                      + {term[2*pair+1][18], term[2*pair+1]}
+                      + 20'(negative[2*pair])
+                      + 20'(negative[2*pair+1]);
     end
   end
 
@@ -165,7 +161,44 @@ module bank_checksum (
   end
 
   // Row sums, second stage
-  // Beat 2 leaves its half in row_base and beat 3 completes the row. Beat 3
+  logic        beat_clk;
+  logic        beat_last;
+  logic [3:0]  beat_entry;
+  logic [23:0] beat_sum;
+  logic [23:0] beat_sum_next;
+
+  always_comb begin
+    beat_sum_next = '0;
+    for (int pair = 0; pair < 16; pair++) begin
+      beat_sum_next = beat_sum_next + {{4{pair_sum[pair][19]}}, pair_sum[pair]};
+    end
+  end
+
+  clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   (value_valid),
+    .scan_en  (scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_sum <= beat_sum_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+      beat_entry <= '0;
+    end else begin
+      beat_valid <= value_valid;
+      beat_last <= value_last;
+      beat_entry <= value_entry;
+    end
+  end
+
+  // Row sums, third stage
+  // Beat 2 leaves its sum in row_base and beat 3 completes the row. Beat 3
   // clears row_base again, which keeps a select off the adder's path.
   logic        base_clk;
   logic [23:0] row_base;
@@ -174,22 +207,17 @@ module bank_checksum (
   logic [24:0] row_field [16];
   logic [15:0] row_valid;
 
-  always_comb begin
-    row_sum = {row_base[23], row_base};
-    for (int group = 0; group < 8; group++) begin
-      row_sum = row_sum + {{4{group_sum[group][20]}}, group_sum[group]};
-    end
-  end
+  assign row_sum = {row_base[23], row_base} + {beat_sum[23], beat_sum};
 
   clock_gate u_base_gate (
     .clk      (clk),
-    .enable   (value_valid || !rst_n),
+    .enable   (beat_valid || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(base_clk)
   );
 
   always_ff @(posedge base_clk) begin
-    if (!rst_n || value_last) begin
+    if (!rst_n || beat_last) begin
       row_base <= '0;
     end else begin
       row_base <= row_sum[23:0];
@@ -212,8 +240,8 @@ module bank_checksum (
 
   always_ff @(posedge copy_clk) begin
     for (int dimension = 0; dimension < 32; dimension++) begin
-      key_out[dimension] <= key_sum_low[dimension];
-      key_out[32+dimension] <= key_sum_high[dimension];
+      key_out[dimension] <= key_sum_front[dimension];
+      key_out[32+dimension] <= key_sum_back[dimension];
     end
   end
 
@@ -222,7 +250,7 @@ module bank_checksum (
     logic [24:0] field;
     logic [31:0] row_word;
 
-    assign row_load[entry] = value_valid && value_last && value_entry == entry;
+    assign row_load[entry] = beat_valid && beat_last && beat_entry == entry;
 
     clock_gate u_field_gate (
       .clk      (clk),
