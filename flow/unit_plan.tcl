@@ -9,12 +9,14 @@ set row_height 0.27
 
 # Slice outline
 # The core is sized from the placed area of the slice (cells, taps and
-# macros, as the last placement's summary gives it) at 62% use. Its shape
+# macros, as the last placement's summary gives it, plus 3% for the clock
+# tree and the hold buffers still to come) at 62% use. At W = 4 the placement
+# gave 10,275 um2 of cells, 117 of taps and 6,320 of macros. Its shape
 # then follows from the top: four columns and two rows of slices around a
 # 120 um spine must fill a 2.5:1 outline. With w and h the core's width and
 # height, that gives w = 1.25 h + c, where c collects the margins, channels
 # and spine, and w h must equal the core area.
-set slice_placed_area 21015.0
+set slice_placed_area 17200.0
 set slice_utilization 0.62
 set slice_margin 1.08
 set spine_height 120.0
@@ -43,17 +45,11 @@ set slice_height [expr {$slice_core_height + 2 * $slice_margin}]
 # the 256-bit fill bus, the west lanes' results and the bank addresses,
 # about 2,850 wires.
 #
-# Counting M4 and M6 at 0.144 and 0.128 um of usable pitch gives
-# 1/0.144 + 1/0.128 = 14.8 tracks per um of height. Power straps take about
-# 15%, which leaves 12.6 tracks per um. At 70% use the centre needs
-# 2,850 / (0.7 * 12.6) = 323 um of track height over the two layers. With
-# M5 and M7 taking the vertical taps and the rest of the horizontal load on
-# M2 and M7 near the centre, that fits in a spine of 120 um. A 40 um band
-# then offers 40 * 12.6 = 504 tracks for its 760 wires on M4, M6 and M2.
-#
-# The technology LEF draws M4 and M6 at 0.048 and 0.064 um, which is 36.5
-# tracks per um, so the arithmetic above holds about 2.5 times in reserve
-# for via blockage and pin access.
+# The technology LEF draws M4 and M6 at 0.048 and 0.064 um of pitch, which
+# is 36.5 tracks per um of height. Power straps take about 15% and we plan
+# for 70% use, which leaves 21.7 wires per um. The centre then needs 131 um
+# of M4 and M6, and a spine of 120 um leaves the rest to M2, which the spine's
+# cells share. A 40 um band offers 868 wires on M4 and M6 for its 760.
 
 # Top outline
 # The height follows from the two rows and the spine. The width follows
