@@ -97,3 +97,32 @@ $(BUILD)/check_fails.log: $(TOP)/placed.odb scripts/check_floorplan.tcl scripts/
 
 .PHONY: all synthesize place-slice abstracts place-top place floorplan check pictures
 .SECONDARY:
+
+# Continuous integration, the README's test command
+# The function checks of both levels, the flow at full size as far as it goes,
+# the early sign-off run on each placed level, equivalence of each placed
+# netlist with the RTL, the floorplan check and the placed slack gate.
+SIGNOFF = signoff
+SIGNOFF_CORES ?= 4
+CI := $(BUILD)/ci
+
+ci: ci-function ci-flow ci-early ci-equivalence ci-slack
+
+ci-function:
+	$(SIGNOFF) run signoff/attn_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/attn_slice.function
+	$(SIGNOFF) run signoff/yorkton_attn.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/yorkton_attn.function
+
+ci-flow: all
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/attn_slice.toml --early $(SLICE)/placed.def -j $(SIGNOFF_CORES) --out $(CI)/attn_slice.early
+	$(SIGNOFF) run signoff/yorkton_attn.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES) --out $(CI)/yorkton_attn.early
+
+ci-equivalence: ci-flow
+	$(MAKE) eqcheck NETLIST_attn_slice=$(SLICE)/placed.v NETLIST_yorkton_attn=$(TOP)/placed.v
+
+ci-slack: ci-flow
+	python3 scripts/check_slack.py attn_slice $(SLICE)/placed_summary.txt signoff/pending
+	python3 scripts/check_slack.py yorkton_attn $(TOP)/placed_summary.txt signoff/pending
+
+.PHONY: ci ci-function ci-flow ci-early ci-equivalence ci-slack

@@ -16,9 +16,11 @@ sdc = ["constraints/attn_slice.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

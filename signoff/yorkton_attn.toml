@@ -22,9 +22,11 @@ lib = { slow = "build/attn_slice/attn_slice_slow.lib", typical = "build/attn_sli
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
