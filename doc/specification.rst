@@ -444,7 +444,7 @@ in turn, and the ``reg_clk`` registers have a ninth chain of their own. In the
 Floorplan
 ---------
 
-The die is a 2.5:1 rectangle, about 810 x 325 um. The slices stand in two rows
+The die is a 2.5:1 rectangle of 939.2 x 375.6 um. The slices stand in two rows
 of four with 12 um channels between columns. The south row is mirrored (MX) so
 that every slice's ports face a horizontal spine about 120 um tall along the
 die's centre line, which holds all top logic. The fill path is at the spine's
@@ -476,8 +476,12 @@ keep-out takes 40 * 21.7 = 868 wires on M4 and M6 for its 760.
 Slice
 ~~~~~
 
-A slice is about 193 x 102 um, sized from its expected placed area so that
-its placed standard cells and macros fill 62% of its core. Its five macros
+A slice is 224.5 x 126.6 um, sized from its placed area at W = 4 (10,275 um2
+of cells, 117 of taps and 6,320 of macros) plus 3% for the clock tree and
+the hold buffers at the SRAM inputs, so that its standard cells and macros
+fill 62% of its core once those are in. The floorplan scripts derive both
+outlines from that one area: four columns and two rows of slices around the
+120 um spine must fill the 2.5:1 die. Its five macros
 stand at one end with their pin edges facing routing channels that open to
 the lane logic. Its ports are on the spine-facing edge, grouped by link. The
 slice routes on M1 to M6 with its supply pins on M6. The top routes on M1 to
@@ -492,10 +496,10 @@ item                        estimate
 =========================== ==============================================
 slice, W = 4                about 52,000 cells synthesized, see
                             `Cell counts and the choice of W`_
-top, placed                 about 40,000 cells, mostly spine registers and
+top, placed                 about 70,000 cells, mostly spine registers and
                             repeaters
-whole unit, placed          about 290,000 cells and 40 macros
-die                         about 0.26 mm2
+whole unit, placed          about 552,000 cells and 40 macros at W = 4
+die                         0.353 mm2
 =========================== ==============================================
 
 Static IR drop must stay within 3% per rail: 0.5% in the slice (from its M6

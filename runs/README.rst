@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one flow run at full size. Slack is setup at the SS corner in
+ps; hold, overflow and DRC are given once the flow reaches the stage that
+measures them. Area is the core area of the level in um2. The record of each
+run that decided something is beside this file.
+
+===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
+run   commit   level         stage     WNS      TNS     hold overflow  DRC   area     decided
+===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
+R01   afb64b0  attn_slice    synthesis +2 est.  n/a     n/a  n/a       n/a   n/a      W = 4 from the cell counts
+R01   afb64b0  yorkton_attn  synthesis +6 est.  n/a     n/a  n/a       n/a   n/a
+R02   49854f8  attn_slice    placement +34.7    0       n/a  none      n/a   33,790   slice outline grows past the plan
+R02   49854f8  yorkton_attn  placement -53.8    -153.8  n/a  none      n/a   409,810  second fill-bus register
+R03   b5e5f99  attn_slice    placement +16.5    0       n/a  none      n/a   27,679   W = 4 outline
+R03   b5e5f99  yorkton_attn  placement +40.1    0       n/a  none      n/a   349,888
+===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
