@@ -99,23 +99,29 @@ $(BUILD)/check_fails.log: $(TOP)/placed.odb scripts/check_floorplan.tcl scripts/
 .SECONDARY:
 
 # Continuous integration, the README's test command
-# The function checks of both levels, the flow at full size as far as it goes,
+# The function checks of both levels (mutants at the top, whose RTL holds
+# every module of the slice too), the flow at full size as far as it goes,
 # the early sign-off run on each placed level, equivalence of each placed
-# netlist with the RTL, the floorplan check and the placed slack gate.
+# netlist with the RTL, the floorplan check and the placed slack gate. The
+# parts are independent where make allows, so .ci/run calls it with -j.
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4
 CI := $(BUILD)/ci
 
-ci: ci-function ci-flow ci-early ci-equivalence ci-slack
+ci: ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack
 
-ci-function:
-	$(SIGNOFF) run signoff/attn_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/attn_slice.function
+ci-function-slice:
+	$(SIGNOFF) run signoff/attn_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/attn_slice.function
+
+ci-function-top:
 	$(SIGNOFF) run signoff/yorkton_attn.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/yorkton_attn.function
 
 ci-flow: all
 
-ci-early: ci-flow
+ci-early-slice: ci-flow
 	$(SIGNOFF) run signoff/attn_slice.toml --early $(SLICE)/placed.def -j $(SIGNOFF_CORES) --out $(CI)/attn_slice.early
+
+ci-early-top: ci-flow
 	$(SIGNOFF) run signoff/yorkton_attn.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES) --out $(CI)/yorkton_attn.early
 
 ci-equivalence: ci-flow
@@ -125,4 +131,4 @@ ci-slack: ci-flow
 	python3 scripts/check_slack.py attn_slice $(SLICE)/placed_summary.txt signoff/pending
 	python3 scripts/check_slack.py yorkton_attn $(TOP)/placed_summary.txt signoff/pending
 
-.PHONY: ci ci-function ci-flow ci-early ci-equivalence ci-slack
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack
