@@ -25,7 +25,7 @@ synthesize: $(SLICE)/synth.v $(TOP)/synth.v
 place-slice: $(SLICE)/placed.odb
 
 # the slice's LEF and timing views for the top
-abstracts: $(SLICE)/attn_slice.lef $(SLICE)/attn_slice_SS.lib $(SLICE)/attn_slice_FF.lib
+abstracts: $(SLICE)/attn_slice.lef $(SLICE)/attn_slice_SS.lib $(SLICE)/attn_slice_TT.lib $(SLICE)/attn_slice_FF.lib
 
 # the top placed, with scan
 place-top: $(TOP)/placed.odb
@@ -130,5 +130,7 @@ ci-equivalence: ci-flow
 ci-slack: ci-flow
 	python3 scripts/check_slack.py attn_slice $(SLICE)/placed_summary.txt signoff/pending
 	python3 scripts/check_slack.py yorkton_attn $(TOP)/placed_summary.txt signoff/pending
+	if python3 scripts/check_slack.py attn_slice tests/cases/placed_summary_negative.txt /dev/null; then \
+	  echo "the slack gate passed a negative slack"; exit 1; fi
 
 .PHONY: ci ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack

@@ -75,8 +75,10 @@ with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid. These must stay stable
 until ``reg_ack`` has been high. ``reg_ack`` is high for exactly one cycle;
 ``reg_rdata`` is valid in that cycle (zero for a write). The master lowers
 ``reg_req`` after ``reg_ack``; a new access starts only after ``reg_req`` has
-been low for at least one cycle. An access takes about eight ``reg_clk``
-cycles. Addresses with bits 1 to 0 not zero, and unlisted addresses, read as
+been low for at least one cycle. An access takes five ``reg_clk``
+cycles from the edge that takes the request to the cycle of ``reg_ack``, and
+back-to-back accesses start every seven. Addresses with bits 1 to 0 not
+zero, and unlisted addresses, read as
 zero and ignore writes.
 
 Registers

@@ -14,7 +14,7 @@ if {$view eq "lef"} {
   exit
 }
 
-if {$view ni {SS FF}} {
+if {$view ni {SS TT FF}} {
   fail "unknown view $view"
 }
 open_stage placed $view

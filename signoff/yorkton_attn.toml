@@ -18,7 +18,7 @@ sdc = ["constraints/yorkton_attn.shift.sdc"]
 name = "attn_slice"
 lef = "build/attn_slice/attn_slice.lef"
 gds = "build/attn_slice/final.gds"
-lib = { slow = "build/attn_slice/attn_slice_slow.lib", typical = "build/attn_slice/attn_slice_typical.lib", fast = "build/attn_slice/attn_slice_fast.lib" }
+lib = { slow = "build/attn_slice/attn_slice_SS.lib", typical = "build/attn_slice/attn_slice_TT.lib", fast = "build/attn_slice/attn_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

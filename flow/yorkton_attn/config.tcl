@@ -9,6 +9,7 @@ set slice_dir $::env(SLICE_DIR)
 set block_abstracts [list $slice_dir/attn_slice.lef]
 set block_views [dict create \
   SS [list $slice_dir/attn_slice_SS.lib] \
+  TT [list $slice_dir/attn_slice_TT.lib] \
   FF [list $slice_dir/attn_slice_FF.lib]]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 
