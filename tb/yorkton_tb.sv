@@ -13,6 +13,7 @@ module yorkton_tb;
   localparam int STALL_TIMEOUT = 30000;
   localparam int MAX_CASE_JOBS = 64;
   localparam int MAX_CASE_BEATS = 65536;
+  localparam int GROUP_HOLD_CYCLES = 2560;
 
   localparam int STYLE_MODERATE = 0;
   localparam int STYLE_WIDE = 1;
@@ -770,18 +771,20 @@ module yorkton_tb;
     reg_expect(ADDR_JOBS_DONE, 21, "stalls");
   endtask
 
-  // One job with an injection, checked on its own
-  task automatic inject_job(string what, int len, int style, int field, int beat, int bit_index,
-                            int position, logic [31:0] tol_score, logic [31:0] tol_out,
-                            int min_lanes);
+  // Start a job with an injection behind any job still queued
+  task automatic start_inject(string what, int len, int style, int field, int beat,
+                              int bit_index, int position, logic [31:0] tol_score,
+                              logic [31:0] tol_out);
     logic [31:0] inj_ctrl;
-    logic [31:0] value;
-    int lanes;
     inj_ctrl = {20'd0, 7'(bit_index), 2'(beat), 2'(field), 1'b1};
-    clear_flags();
-    reg_write(ADDR_IRQ_STATUS, 32'hF);
     run_job(len, style, tol_score, tol_out, inj_ctrl, position);
     reg_expect(ADDR_INJ_CTRL, inj_ctrl & ~32'd1, {what, ": ARM after START"});
+  endtask
+
+  // Flags and interrupt bits of the jobs since the last clear, once they are done
+  task automatic check_inject(string what, int min_lanes);
+    logic [31:0] value;
+    int lanes;
     wait_idle();
     lanes = 0;
     for (int h = 0; h < HEADS; h++)
@@ -795,8 +798,36 @@ module yorkton_tb;
       fail($sformatf("%s: IRQ_STATUS %h", what, value));
   endtask
 
+  // Stop the fill stream once the job's first positions are in, for longer
+  // than the lanes take to finish a tile group
+  task automatic hold_fill_after(longint first_beat, int positions);
+    while (fill_beats_accepted < first_beat + job_beats(positions))
+      @(negedge clk);
+    fill_hold = 1;
+    if (fill_beats_accepted >= first_beat + job_beats(positions + 1))
+      fail($sformatf("the fill stream ran past position %0d before the hold", positions));
+    wait_cycles(GROUP_HOLD_CYCLES);
+    fill_hold = 0;
+  endtask
+
+  // One job with an injection, checked on its own
+  task automatic inject_job(string what, int len, int style, int field, int beat, int bit_index,
+                            int position, logic [31:0] tol_score, logic [31:0] tol_out,
+                            int min_lanes, int hold_after = 0);
+    longint first_beat;
+    clear_flags();
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    first_beat = fill_beats_accepted;
+    start_inject(what, len, style, field, beat, bit_index, position, tol_score, tol_out);
+    if (hold_after > 0)
+      hold_fill_after(first_beat, hold_after);
+    check_inject(what, min_lanes);
+  endtask
+
   task automatic test_inject();
     logic [31:0] value;
+    logic [63:0] score_tiles;
+    int field, lanes;
     reg_write(ADDR_IRQ_EN, 32'h6);
 
     // Key bit: one tile per lane, bank 5 of group 1
@@ -813,16 +844,58 @@ module yorkton_tb;
     if (expected_out_flags != 64'h0101_0101_0101_0101)
       fail($sformatf("value flip: expected output flags %h", expected_out_flags));
 
-    // Checksum bits: a row sum, then a key sum
+    // Sign of a value in bank 6, with a fill gap after group 0, so that the
+    // lanes' value stream pauses between the group's end and its output check
+    inject_job("value flip before a gap", 200, STYLE_PEAK, FIELD_VALUE, 2, 8 * 9 + 7, 70, 0,
+               32768, 8, 128);
+    if (expected_out_flags != 64'h0101_0101_0101_0101)
+      fail($sformatf("value flip before a gap: expected output flags %h", expected_out_flags));
+
+    // Checksum bits: a row sum, then key sums
     inject_job("row sum flip", 130, STYLE_PEAK, FIELD_CHECKSUM, 0, 18, 129, 0, 32768, 8);
+    if (expected_out_flags != 64'h0202_0202_0202_0202)
+      fail($sformatf("row sum flip: expected output flags %h", expected_out_flags));
     inject_job("key sum flip", 64, STYLE_MODERATE, FIELD_CHECKSUM, 2, 20, 42, 0, 32768, 6);
+    inject_job("key sum top bit", 64, STYLE_MODERATE, FIELD_CHECKSUM, 1, 31, 15, 0, 32768, 6);
+    for (int h = 0; h < HEADS; h++)
+      if (expected_score_flags[h] != 0 && expected_score_flags[h] != 64'd1 << (8 * 7))
+        fail($sformatf("key sum top bit: lane %0d expects tiles %h", h, expected_score_flags[h]));
+
+    // A value flip in the job's last row, and an armed key flip queued right
+    // behind it: the second setting must wait until the first job's last value
+    // reads have passed
+    clear_flags();
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    start_inject("value flip at the end", 256, STYLE_PEAK, FIELD_VALUE, 0, 8 * 14 + 6, 253, 0,
+                 32768);
+    score_tiles = '0;
+    for (int h = 0; h < HEADS; h++)
+      score_tiles |= ref_score_flags[h];
+    if (ref_out_flags != 64'h0202_0202_0202_0202 || score_tiles != 0)
+      fail($sformatf("value flip at the end: expected output flags %h and score tiles %h",
+                     ref_out_flags, score_tiles));
+    start_inject("key flip behind it", 200, STYLE_MODERATE, FIELD_KEY, 2, 8 * 12 + 5, 3, 0,
+                 32768);
+    if (jobs_done != jobs_started - 2)
+      fail("key flip behind it: the value flip's job ended before the next START");
+    lanes = 0;
+    for (int h = 0; h < HEADS; h++) begin
+      lanes += ref_score_flags[h] != 0;
+      if (ref_score_flags[h] != 0 && ref_score_flags[h] != 64'd1 << (8 * 3))
+        fail($sformatf("key flip behind it: lane %0d expects tiles %h", h, ref_score_flags[h]));
+    end
+    if (lanes < 6 || ref_out_flags != 0)
+      fail($sformatf("key flip behind it: %0d lanes, output flags %h", lanes, ref_out_flags));
+    check_inject("value flip and key flip behind it", 8);
 
     // A flip in an invalid position's checksum, and random flips with random tolerances
     inject_job("invalid position", 100, STYLE_MODERATE, FIELD_CHECKSUM, 3, 5, 120, 0, 32768, 0);
-    for (int i = 0; i < 3; i++)
-      inject_job("random flip", rng_range(1, 300), STYLE_MODERATE, rng_below(3), rng_below(4),
-                 rng_below(32), rng_below(300), rng_below(2) ? 0 : rng_range(0, 1 << 20),
-                 rng_range(0, 40000), 0);
+    for (int i = 0; i < 3; i++) begin
+      field = rng_below(3);
+      inject_job("random flip", rng_range(1, 300), STYLE_MODERATE, field, rng_below(4),
+                 rng_below(field == FIELD_CHECKSUM ? 32 : 128), rng_below(300),
+                 rng_below(2) ? 0 : rng_range(0, 1 << 20), rng_range(0, 40000), 0);
+    end
 
     // Without ARM nothing is flagged, and the interrupt clears by W1C
     clear_flags();
