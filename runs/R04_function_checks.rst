@@ -38,9 +38,15 @@ survivors, each still to be answered by a better test:
 106   lane 2's output check is never armed                                 no injection run makes lane 2 flag
 ===== ==================================================================== ==========================================
 
-Survivor 106 shows a real gap: the value injections are chosen so that at
-least some lanes flag, and lane 2 never does. The next bench change makes
-every lane's probability of the corrupted position large.
+Survivor 106 showed a real gap: lane 2's output check is dropped only when
+the value stream pauses before a group's check, and no injection run paused
+there. The injection run now holds the fill stream after a group with a
+value flip in bank 6 at bit 79 and requires all eight lanes to flag, and a
+value flip in a job's last row is followed by an armed job (commit after
+8fa359c). The mutant check then caught 30 of 30 over all modules and 15 of 20
+in control logic; 91, 93, 95, 97 and 104 remain. Survivor 93 only lets the
+next armed job start one step earlier, which the documents leave free, so it
+is taken as equivalent in function; the reasons for the others stand above.
 
 Not run: coverage (from RTL freeze on), gatesim, and everything after
 placement.
