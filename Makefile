@@ -3,12 +3,16 @@
 BUILD ?= build
 SDC_attn_slice ?= constraints/attn_slice.func.sdc
 SDC_yorkton_attn ?= constraints/yorkton_attn.func.sdc
+SHIFT_SDC_attn_slice ?= constraints/attn_slice.shift.sdc
+SHIFT_SDC_yorkton_attn ?= constraints/yorkton_attn.shift.sdc
 
 .DEFAULT_GOAL := all
 
 -include tools/synth.mk
 -include tools/eqcheck.mk
+-include tools/sim.mk
 include tools/pnr.mk
+include flow/gds.mk
 
 SLICE := $(BUILD)/attn_slice
 TOP := $(BUILD)/yorkton_attn
@@ -16,7 +20,7 @@ FLOW_COMMON := flow/common.tcl flow/unit_plan.tcl flow/tracks.tcl
 OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # every result from committed files
-all: place abstracts check pictures
+all: place route-slice gds abstracts check pictures
 
 # both netlists, from the synthesis include
 synthesize: $(SLICE)/synth.v $(TOP)/synth.v
@@ -32,6 +36,12 @@ place-top: $(TOP)/placed.odb
 
 # both levels placed
 place: place-slice place-top
+
+# the slice through clock tree, global and detailed route
+route-slice: $(SLICE)/routed.odb
+
+# the top likewise
+route-top: $(TOP)/routed.odb
 
 # floorplans alone
 floorplan: $(SLICE)/floorplan.odb $(TOP)/floorplan.odb
@@ -64,13 +74,22 @@ $(BUILD)/%/stitched.odb: $(BUILD)/%/global.odb flow/scan_stitch.tcl
 $(BUILD)/%/placed.odb: $(BUILD)/%/stitched.odb flow/place.tcl
 	$(call pnr_stage,$*,place,place)
 
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/cts.tcl
+	$(call pnr_stage,$*,cts,cts,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/grt.tcl
+	$(call pnr_stage,$*,grt,grt,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/grt.odb flow/route.tcl
+	$(call pnr_stage,$*,route,route,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
+
 $(TOP)/floorplan.odb: $(SLICE)/attn_slice.lef $(SLICE)/attn_slice_SS.lib $(SLICE)/attn_slice_FF.lib
 
 # Slice abstract: the LEF, then one session for each corner's timing view
-$(SLICE)/attn_slice.lef: $(SLICE)/placed.odb flow/abstract.tcl
+$(SLICE)/attn_slice.lef: $(SLICE)/routed.odb flow/abstract.tcl
 	$(call pnr_stage,attn_slice,abstract,abstract_lef,VIEW=lef)
 
-$(SLICE)/attn_slice_%.lib: $(SLICE)/placed.odb flow/abstract.tcl
+$(SLICE)/attn_slice_%.lib: $(SLICE)/routed.odb flow/abstract.tcl
 	$(call pnr_stage,attn_slice,abstract,abstract_$*,VIEW=$*)
 
 # Pictures
@@ -95,7 +114,7 @@ $(BUILD)/check_fails.log: $(TOP)/placed.odb scripts/check_floorplan.tcl scripts/
 	grep "^FAIL pins_fill_west" $@.part
 	mv $@.part $@
 
-.PHONY: all synthesize place-slice abstracts place-top place floorplan check pictures
+.PHONY: all synthesize place-slice abstracts place-top place route-slice route-top floorplan check pictures
 .SECONDARY:
 
 # Continuous integration, the README's test command
@@ -108,7 +127,7 @@ SIGNOFF = signoff
 SIGNOFF_CORES ?= 4
 CI := $(BUILD)/ci
 
-ci: ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack
+ci: ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack control-x
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/attn_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/attn_slice.function
@@ -125,7 +144,7 @@ ci-early-top: ci-flow
 	$(SIGNOFF) run signoff/yorkton_attn.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES) --out $(CI)/yorkton_attn.early
 
 ci-equivalence: ci-flow
-	$(MAKE) eqcheck NETLIST_attn_slice=$(SLICE)/placed.v NETLIST_yorkton_attn=$(TOP)/placed.v
+	$(MAKE) eqcheck NETLIST_attn_slice=$(SLICE)/routed.v NETLIST_yorkton_attn=$(TOP)/placed.v
 
 ci-slack: ci-flow
 	python3 scripts/check_slack.py attn_slice $(SLICE)/placed_summary.txt signoff/pending

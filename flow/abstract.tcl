@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 set view $::env(VIEW)
 
 if {$view eq "lef"} {
-  open_stage placed
+  open_stage routed
   # Every layer that the slice uses is closed over its whole outline, so the
   # top routes across it on M7 alone.
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
@@ -17,11 +17,14 @@ if {$view eq "lef"} {
 if {$view ni {SS TT FF}} {
   fail "unknown view $view"
 }
-open_stage placed $view
+open_stage routed $view
 
 # The constraints leave out the port drivers when this is set, which would
-# otherwise be folded into every arc of the view.
+# otherwise be folded into every arc of the view. The views come from the
+# routed slice with its clock tree, so the top balances its tree against the
+# slice's real insertion delay.
 set ::skip_port_drivers 1
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib

@@ -78,6 +78,55 @@ proc open_stage {stage {corner SS}} {
   set_dont_use $::dont_use
 }
 
+# Setup and hold repair see the slow and the fast corner together. The
+# fakeram views are typical only, so the same file serves both corners.
+set repair_corners {SS FF}
+
+proc open_stage_corners {stage} {
+  read_physical
+  define_corners {*}$::repair_corners
+  foreach corner $::repair_corners {
+    foreach path [library_files $corner] {
+      read_liberty -corner $corner $path
+    }
+  }
+  read_db [require_file $::build_dir/$stage.odb]
+  set_dont_use $::dont_use
+}
+
+proc corner_slack {corner min_max} {
+  return [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
+}
+
+proc slack_lines {} {
+  set lines {}
+  foreach check {setup hold} min_max {max min} {
+    foreach scene [sta::scenes] {
+      set name [$scene name]
+      lappend lines [format "%-21s %8.1f ps" "$check slack $name" \
+        [expr {1e12 * [corner_slack $name $min_max]}]]
+    }
+  }
+  return $lines
+}
+
+# Repair sessions time the functional mode and, where the level has one, the
+# scan shift mode, whose scan ports the functional constraints leave without
+# hold. The shift mode's scenes take the corner's name with _shift.
+proc read_mode_constraints {} {
+  read_sdc -mode func [require_file $::env(SDC_FILE)]
+  if {[info exists ::env(SHIFT_SDC_FILE)]} {
+    read_sdc -mode shift [require_file $::env(SHIFT_SDC_FILE)]
+    foreach corner $::repair_corners {
+      if {[sta::find_scene ${corner}_shift] eq "NULL"} {
+        define_scene ${corner}_shift -mode shift -liberty [library_files $corner]
+      }
+    }
+  }
+  set_mode func
+  apply_wire_values
+}
+
 proc read_constraints {} {
   read_sdc [require_file $::env(SDC_FILE)]
   apply_wire_values

@@ -93,5 +93,20 @@ set scan_band_height 4.32
 set place_density 0.70
 set setup_margin 0
 
+# Clock tree and repair after it
+# The SRAMs' clock pins are left out of the tree and joined to the
+# register leaves after it. Hold is repaired with a few picoseconds in hand,
+# which the slice loses when the top times it flat.
+set sram_clock_pin clk
+set cts_args {-max_skew 30}
+set hold_margin 5
+
+# Fill
+# Each flavour's cells need fill of the same implant beside them.
+set fill_masters {}
+foreach vt $vt_flavors {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Picture
 set picture_width 1600

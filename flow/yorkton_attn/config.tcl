@@ -115,5 +115,17 @@ set scan_band_height 4.32
 set place_density 0.70
 set setup_margin 0
 
+# Clock tree and repair after it
+# The slices' clock pins are sinks of the tree, balanced by the insertion
+# delay that their timing views give.
+set cts_args {-max_skew 30}
+set hold_margin 5
+
+# Fill
+set fill_masters {}
+foreach vt $vt_flavors {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Picture
 set picture_width 2400
