@@ -55,3 +55,8 @@ name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice takes its reset already synchronized from the top and has no reset synchronizer to bypass; the port stays so that both levels share one scan port set"
