@@ -26,6 +26,41 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis {*}$cts_args
 set tree_cells [expr {[llength [$block getInsts]] - $placed_cells}]
 
+# A leaf net qualifies only if it reaches the clock port through tree
+# buffers alone. Many registers sit behind clock gates (the write buffers, the
+# query and output registers), and an SRAM on a gated leaf would miss edges.
+proc ungated_clock_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net $input
+  }
+  return 0
+}
+
 proc nearest_register_clock_net {iterm} {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -37,16 +72,28 @@ proc nearest_register_clock_net {iterm} {
     if {![string match DFF* $master] && ![string match SDF* $master]} {
       continue
     }
-    set clock [$inst findITerm CLK]
+    set clock [[$inst findITerm CLK] getNet]
+    set name [$clock getName]
+    if {![dict exists $::leaf_ungated $name]} {
+      dict set ::leaf_ungated $name [ungated_clock_net $clock]
+    }
+    if {![dict get $::leaf_ungated $name]} {
+      continue
+    }
     lassign [$inst getLocation] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best [$clock getNet]
+      set best $clock
     }
+  }
+  if {$best eq ""} {
+    fail "no ungated register clock net for [[$iterm getInst] getName]"
   }
   return $best
 }
+
+set leaf_ungated [dict create]
 
 foreach iterm $sram_clock_pins {
   set leaf [nearest_register_clock_net $iterm]
