@@ -12,10 +12,11 @@ SHIFT_SDC_yorkton_attn ?= constraints/yorkton_attn.shift.sdc
 -include tools/eqcheck.mk
 -include tools/sim.mk
 include tools/pnr.mk
-include flow/gds.mk
 
 SLICE := $(BUILD)/attn_slice
 TOP := $(BUILD)/yorkton_attn
+
+include flow/gds.mk
 FLOW_COMMON := flow/common.tcl flow/unit_plan.tcl flow/tracks.tcl
 OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
