@@ -15,4 +15,7 @@ R02   49854f8  attn_slice    placement +34.7    0       n/a  none      n/a   33,
 R02   49854f8  yorkton_attn  placement -53.8    -153.8  n/a  none      n/a   409,810  second fill-bus register
 R03   b5e5f99  attn_slice    placement +16.5    0       n/a  none      n/a   27,679   W = 4 outline
 R03   b5e5f99  yorkton_attn  placement +40.1    0       n/a  none      n/a   349,888
+R05   836a2c1  attn_slice    route     +19.8    0       +4.4 none      0     27,679   SRAM clocks on ungated leaves
+R06   92dc7e9  attn_slice    route     +15.2    0       +3.0 none      0     27,679   first sign-off misses listed
+R06   92dc7e9  yorkton_attn  placement +40.3    0       n/a  none      n/a   349,888
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
