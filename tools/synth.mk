@@ -15,14 +15,18 @@ RTL_yorkton_attn := $(call rtl_files,yorkton_attn)
 # Without it the top treats the slices as black boxes with guessed pin times.
 SLICE_LIB ?=
 
-SYNTH_INPUTS = tools/synth.tcl tools/synth.mk $(wildcard constraints/*.sdc)
+# Each level's functional constraints and what they source. Where the main
+# Makefile defines content stamps, synthesis follows contents, not dates.
+synth_inputs = tools/synth.tcl tools/synth.mk constraints/common.sdc constraints/$(1).sdc \
+  constraints/$(1).func.sdc designs/$(1).json $(RTL_$(1))
+synth_prerequisites = $(if $(stamp),$(call stamp,$(call synth_inputs,$(1))),$(call synth_inputs,$(1)))
 
-$(BUILD)/attn_slice/synth.v: $(SYNTH_INPUTS) designs/attn_slice.json $(RTL_attn_slice)
+$(BUILD)/attn_slice/synth.v: $(call synth_prerequisites,attn_slice)
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl attn_slice $(@D) $(RTL_attn_slice) > $(@D)/synth.log 2>&1 \
 	  || (tail -n 30 $(@D)/synth.log; exit 1)
 
-$(BUILD)/yorkton_attn/synth.v: $(SYNTH_INPUTS) designs/yorkton_attn.json $(RTL_yorkton_attn) $(SLICE_LIB)
+$(BUILD)/yorkton_attn/synth.v: $(call synth_prerequisites,yorkton_attn) $(SLICE_LIB)
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl yorkton_attn $(@D) $(if $(SLICE_LIB),-slice_lib $(SLICE_LIB)) $(RTL_yorkton_attn) \
 	  > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)

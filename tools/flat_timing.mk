@@ -1,0 +1,72 @@
+# Flat timing of the top: the router extracts each routed level and times the top with every slice copy
+
+FLAT_DIR := $(BUILD)/flat
+# Each session takes about 3.5 GB, and four run side by side under make -j 4.
+FLAT_THREADS ?= 2
+FLAT_STA = laypnr -no_splash -threads $(FLAT_THREADS) -exit
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+# Committed inputs go by their content stamps where the Makefile defines them.
+flat_sources = $(if $(stamp),$(call stamp,$(1)),$(1))
+FLAT_INPUTS = $(BUILD)/yorkton_attn/routed.spef $(BUILD)/attn_slice/routed.spef \
+  $(call flat_sources,scripts/flat_timing.tcl constraints/yorkton_attn.sdc constraints/common.sdc \
+  flow/unit_plan.tcl flow/yorkton_attn/config.tcl flow/attn_slice/config.tcl signoff/pending)
+
+# Extracted parasitics of each routed level
+$(BUILD)/%/routed.spef: $(BUILD)/%/routed.odb $(call flat_sources,flow/spef.tcl flow/common.tcl)
+	$(call pnr_stage,$*,spef,spef)
+
+# $(call flat_session,MODE,CORNER,SDC,SUMMARY,LOG NAME,EXTRA ENVIRONMENT)
+define flat_session
+PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DIR=$(BUILD)/attn_slice MODE=$(1) CORNER=$(2) SDC_FILE=$(3) \
+  TOP_NETLIST=$(BUILD)/yorkton_attn/routed.v SLICE_NETLIST=$(BUILD)/attn_slice/routed.v \
+  TOP_SPEF=$(BUILD)/yorkton_attn/routed.spef SLICE_SPEF=$(BUILD)/attn_slice/routed.spef \
+  PENDING=signoff/pending SUMMARY=$(4) $(6) \
+  $(FLAT_STA) -log $(FLAT_DIR)/logs/$(5).log scripts/flat_timing.tcl > /dev/null
+endef
+
+# The functional sessions also trace and time the bank access pipeline.
+$(FLAT_DIR)/func_%.txt $(FLAT_DIR)/bank_paths_%.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkton_attn.func.sdc scripts/bank_paths.tcl)
+	mkdir -p $(FLAT_DIR)/logs
+	$(call flat_session,func,$*,constraints/yorkton_attn.func.sdc,$(FLAT_DIR)/func_$*.txt.part,func_$*,BANK_PATHS=$(FLAT_DIR)/bank_paths_$*.txt.part) \
+	  || (cat $(FLAT_DIR)/func_$*.txt.part $(FLAT_DIR)/bank_paths_$*.txt.part; tail -n 3 $(FLAT_DIR)/logs/func_$*.log; exit 1)
+	mv $(FLAT_DIR)/func_$*.txt.part $(FLAT_DIR)/func_$*.txt
+	mv $(FLAT_DIR)/bank_paths_$*.txt.part $(FLAT_DIR)/bank_paths_$*.txt
+
+$(FLAT_DIR)/shift_%.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkton_attn.shift.sdc)
+	mkdir -p $(FLAT_DIR)/logs
+	$(call flat_session,shift,$*,constraints/yorkton_attn.shift.sdc,$@.part,shift_$*) \
+	  || (cat $@.part; tail -n 3 $(FLAT_DIR)/logs/shift_$*.log; exit 1)
+	mv $@.part $@
+
+$(FLAT_DIR)/bank_paths.txt: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/bank_paths_$(corner).txt)
+	cat $^ > $@
+
+# The check must fail a core clock cut to 600 ps, and a top whose last slice
+# copy has no parasitics. Neither may pass through the pending list.
+$(FLAT_DIR)/fails_clock.txt: $(FLAT_INPUTS) $(call flat_sources,tests/cases/yorkton_attn.tight.sdc)
+	mkdir -p $(FLAT_DIR)/logs
+	if $(call flat_session,func,SS,tests/cases/yorkton_attn.tight.sdc,$@.part,fails_clock,PENDING=/dev/null); then \
+	  cat $@.part; echo "flat timing passed a 600 ps clock"; exit 1; fi
+	grep "^FAIL yorkton_attn:flat_timing:func/SS: negative slack" $@.part
+	mv $@.part $@
+
+FLAT_SEVEN_COPIES := SLICE_COPIES="u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6"
+
+$(FLAT_DIR)/fails_copy.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkton_attn.func.sdc)
+	mkdir -p $(FLAT_DIR)/logs
+	if $(call flat_session,func,SS,constraints/yorkton_attn.func.sdc,$@.part,fails_copy,PENDING=/dev/null $(FLAT_SEVEN_COPIES)); then \
+	  cat $@.part; echo "flat timing passed a slice copy without parasitics"; exit 1; fi
+	grep "^FAIL yorkton_attn:flat_timing:func/SS: incomplete parasitics" $@.part
+	mv $@.part $@
+
+# all four sessions, functional and shift at SS and FF
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+
+# the bank path tables of the functional sessions
+bank-paths: $(FLAT_DIR)/bank_paths.txt
+
+# the check seen to fail on a tight clock and on a missing slice SPEF
+flat-timing-fails: $(FLAT_DIR)/fails_clock.txt $(FLAT_DIR)/fails_copy.txt
+
+.PHONY: flat-timing bank-paths flat-timing-fails
