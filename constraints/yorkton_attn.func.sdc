@@ -1,7 +1,8 @@
 # yorkton_attn in functional mode
 
 # Clocks
-create_clock -name clk -period 952 [get_ports clk]
+set core_period 952
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 # Test controls
@@ -15,11 +16,11 @@ source [file join [file dirname [info script]] yorkton_attn.sdc]
 # Scan ports
 # The ASAP7 scan flop checks its scan input whatever its enable, so scan_in
 # keeps a bound of one core period here. Its value is unused, so it needs no hold.
-set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 952
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] $core_period
 # No hold on scan_in in functional operation, where nothing uses its value.
 set_false_path -hold -from [get_ports scan_in*]
 # Each scan_out is driven by a functional register at the end of its chain, so
 # we keep that wire within one core period here.
-set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 952
+set_max_delay -ignore_clock_latency -to [get_ports scan_out*] $core_period
 # No hold on scan_out in functional operation, where nothing captures it.
 set_false_path -hold -to [get_ports scan_out*]

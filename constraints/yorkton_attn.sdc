@@ -31,13 +31,15 @@ set_output_delay {*}$reg_edge -min 0 $reg_outputs
 # Clock crossings
 # Register accesses cross clk and reg_clk by a four-phase handshake whose data
 # stays still until it is acknowledged, and the interrupt crosses through a
-# synchronizer. We bound every crossing to one core period so that the held
-# data settles long before the far side takes it.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 952
+# synchronizer. We bound every crossing to one core period of the mode so that
+# the held data settles long before the far side takes it. In shift mode the
+# test controls' input delays count into this bound, which a 952 ps bound
+# could never meet.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $core_period
 # Hold has no meaning between unrelated clocks, and the bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # The same bound from the register side to the core side.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 952
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $core_period
 # Hold has no meaning between unrelated clocks, and the bound above stays.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -45,12 +47,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # rst_n asserts at once at the clears of the reset synchronizers in both
 # domains and at the gates on fill_ready and res_valid, and is released only
 # through those synchronizers. We bound it to one core period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 952
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # Release of rst_n is synchronized, so it needs no hold.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n does the same for the register side and the gate on reg_ack. The
 # bound on that gate also holds reg_ack's 5,000 ps output delay, so it is one
 # core period more than that.
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 5952
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] [expr {5000 + $core_period}]
 # Release of reg_rst_n is synchronized, so it needs no hold.
 set_false_path -hold -from [get_ports reg_rst_n]

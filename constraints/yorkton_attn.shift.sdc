@@ -1,7 +1,8 @@
 # yorkton_attn in scan shift mode
 
 # Clocks
-create_clock -name clk -period 10000 [get_ports clk]
+set core_period 10000
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 source [file join [file dirname [info script]] yorkton_attn.sdc]
