@@ -8,9 +8,22 @@ SHIFT_SDC_yorkton_attn ?= constraints/yorkton_attn.shift.sdc
 
 .DEFAULT_GOAL := all
 
+# Content stamps
+# A stage is redone when the content of a committed input changes, not its
+# date. Each input has a checksum file that is rewritten only when the sum
+# differs, and the stages depend on those files.
+STAMPS := $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sum,$(1))
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* | cmp -s - $@ 2> /dev/null || md5sum $* > $@
+FORCE:
+.PHONY: FORCE
+
 -include tools/synth.mk
 -include tools/eqcheck.mk
 -include tools/sim.mk
+-include tools/scan_shift.mk
 include tools/pnr.mk
 
 SLICE := $(BUILD)/attn_slice
@@ -18,10 +31,16 @@ TOP := $(BUILD)/yorkton_attn
 
 include flow/gds.mk
 FLOW_COMMON := flow/common.tcl flow/unit_plan.tcl flow/tracks.tcl
+LEVEL_INPUTS_attn_slice := flow/attn_slice/config.tcl constraints/common.sdc \
+  constraints/attn_slice.sdc $(SDC_attn_slice) $(SHIFT_SDC_attn_slice)
+LEVEL_INPUTS_yorkton_attn := flow/yorkton_attn/config.tcl constraints/common.sdc \
+  constraints/yorkton_attn.sdc $(SDC_yorkton_attn) $(SHIFT_SDC_yorkton_attn)
+# $(call stage_inputs,SCRIPT) in a stage rule: the script, the shared files and the level's own
+stage_inputs = $$(call stamp,$(1) $(FLOW_COMMON) $$(LEVEL_INPUTS_$$*))
 OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # every result from committed files
-all: place route-slice gds abstracts check pictures
+all: place route-slice route-top gds abstracts check pictures
 
 # both netlists, from the synthesis include
 synthesize: $(SLICE)/synth.v $(TOP)/synth.v
@@ -54,43 +73,43 @@ check: $(SLICE)/check.log $(TOP)/check.log $(BUILD)/check_fails.log
 pictures: $(SLICE)/placed.png $(TOP)/placed.png
 
 # Stages
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%/config.tcl $(FLOW_COMMON)
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(call stage_inputs,flow/floorplan.tcl)
 	$(call pnr_stage,$*,floorplan,floorplan)
 
-$(BUILD)/%/taps.odb: $(BUILD)/%/floorplan.odb flow/taps.tcl
+$(BUILD)/%/taps.odb: $(BUILD)/%/floorplan.odb $(call stage_inputs,flow/taps.tcl)
 	$(call pnr_stage,$*,taps,taps)
 
-$(BUILD)/%/pdn.odb: $(BUILD)/%/taps.odb flow/pdn.tcl
+$(BUILD)/%/pdn.odb: $(BUILD)/%/taps.odb $(call stage_inputs,flow/pdn.tcl)
 	$(call pnr_stage,$*,pdn,pdn)
 
-$(BUILD)/%/scan.odb: $(BUILD)/%/pdn.odb flow/scan_swap.tcl
+$(BUILD)/%/scan.odb: $(BUILD)/%/pdn.odb $(call stage_inputs,flow/scan_swap.tcl)
 	$(call pnr_stage,$*,scan_swap,scan_swap)
 
-$(BUILD)/%/global.odb: $(BUILD)/%/scan.odb flow/global_place.tcl
+$(BUILD)/%/global.odb: $(BUILD)/%/scan.odb $(call stage_inputs,flow/global_place.tcl)
 	$(call pnr_stage,$*,global_place,global_place)
 
-$(BUILD)/%/stitched.odb: $(BUILD)/%/global.odb flow/scan_stitch.tcl
+$(BUILD)/%/stitched.odb: $(BUILD)/%/global.odb $(call stage_inputs,flow/scan_stitch.tcl)
 	$(call pnr_stage,$*,scan_stitch,scan_stitch)
 
-$(BUILD)/%/placed.odb: $(BUILD)/%/stitched.odb flow/place.tcl
+$(BUILD)/%/placed.odb: $(BUILD)/%/stitched.odb $(call stage_inputs,flow/place.tcl)
 	$(call pnr_stage,$*,place,place)
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/cts.tcl
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb $(call stage_inputs,flow/cts.tcl)
 	$(call pnr_stage,$*,cts,cts,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
 
-$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/grt.tcl
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb $(call stage_inputs,flow/grt.tcl)
 	$(call pnr_stage,$*,grt,grt,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
 
-$(BUILD)/%/routed.odb: $(BUILD)/%/grt.odb flow/route.tcl
+$(BUILD)/%/routed.odb: $(BUILD)/%/grt.odb $(call stage_inputs,flow/route.tcl)
 	$(call pnr_stage,$*,route,route,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
 
 $(TOP)/floorplan.odb: $(SLICE)/attn_slice.lef $(SLICE)/attn_slice_SS.lib $(SLICE)/attn_slice_FF.lib
 
 # Slice abstract: the LEF, then one session for each corner's timing view
-$(SLICE)/attn_slice.lef: $(SLICE)/routed.odb flow/abstract.tcl
+$(SLICE)/attn_slice.lef: $(SLICE)/routed.odb $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_attn_slice))
 	$(call pnr_stage,attn_slice,abstract,abstract_lef,VIEW=lef)
 
-$(SLICE)/attn_slice_%.lib: $(SLICE)/routed.odb flow/abstract.tcl
+$(SLICE)/attn_slice_%.lib: $(SLICE)/routed.odb $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_attn_slice))
 	$(call pnr_stage,attn_slice,abstract,abstract_$*,VIEW=$*)
 
 # Pictures
@@ -120,21 +139,23 @@ $(BUILD)/check_fails.log: $(TOP)/placed.odb scripts/check_floorplan.tcl scripts/
 
 # Continuous integration, the README's test command
 # The function checks of both levels (mutants at the top, whose RTL holds
-# every module of the slice too), the flow at full size as far as it goes,
-# the early sign-off run on each placed level, equivalence of each placed
-# netlist with the RTL, the floorplan check and the placed slack gate. The
-# parts are independent where make allows, so .ci/run calls it with -j.
+# every module of the slice too, and line and branch coverage at both), the
+# flow at full size through detailed routing and GDS at both levels, the
+# early sign-off run on each placed level, equivalence of each routed netlist
+# with the RTL, the floorplan and scan checks, the routed slack gate and the
+# scan shift simulation of every chain. The parts are independent where make
+# allows, so .ci/run calls it with -j.
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4
 CI := $(BUILD)/ci
 
-ci: ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack control-x
+ci: ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack ci-scan control-x
 
 ci-function-slice:
-	$(SIGNOFF) run signoff/attn_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/attn_slice.function
+	$(SIGNOFF) run signoff/attn_slice.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(CI)/attn_slice.function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/yorkton_attn.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/yorkton_attn.function
+	$(SIGNOFF) run signoff/yorkton_attn.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/yorkton_attn.function
 
 ci-flow: all
 
@@ -145,12 +166,38 @@ ci-early-top: ci-flow
 	$(SIGNOFF) run signoff/yorkton_attn.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES) --out $(CI)/yorkton_attn.early
 
 ci-equivalence: ci-flow
-	$(MAKE) eqcheck NETLIST_attn_slice=$(SLICE)/routed.v NETLIST_yorkton_attn=$(TOP)/placed.v
+	$(MAKE) eqcheck NETLIST_attn_slice=$(SLICE)/routed.v NETLIST_yorkton_attn=$(TOP)/routed.v
 
 ci-slack: ci-flow
-	python3 scripts/check_slack.py attn_slice $(SLICE)/placed_summary.txt signoff/pending
-	python3 scripts/check_slack.py yorkton_attn $(TOP)/placed_summary.txt signoff/pending
-	if python3 scripts/check_slack.py attn_slice tests/cases/placed_summary_negative.txt /dev/null; then \
+	python3 scripts/check_slack.py attn_slice $(SLICE)/routed_summary.txt signoff/pending
+	python3 scripts/check_slack.py yorkton_attn $(TOP)/routed_summary.txt signoff/pending
+	if python3 scripts/check_slack.py attn_slice tests/cases/routed_summary_negative.txt /dev/null; then \
 	  echo "the slack gate passed a negative slack"; exit 1; fi
 
-.PHONY: ci ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack
+ci-scan: ci-flow
+	$(MAKE) scan-shift-slice scan-shift-top scan-shift-fails
+
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack ci-scan
+
+# Sign-off
+# Every level from committed files to GDS, the sign-off command in full at
+# each level, and the project's own checks. Outside CI: it takes hours.
+SIGNOFF_OUT := $(BUILD)/signoff_full
+
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: all
+	$(SIGNOFF) run signoff/attn_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/attn_slice
+
+signoff-top: all
+	$(SIGNOFF) run signoff/yorkton_attn.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/yorkton_attn
+
+own-checks: all ci-slack ci-scan control-x
+
+.PHONY: signoff signoff-slice signoff-top own-checks
+
+# Sign-off power sources of the top, from its grid
+bump-sources: $(TOP)/pdn.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(TOP)/pdn.def signoff/yorkton_attn.sources.toml
+
+.PHONY: bump-sources

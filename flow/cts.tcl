@@ -95,11 +95,52 @@ proc nearest_register_clock_net {iterm} {
 
 set leaf_ungated [dict create]
 
+# An SRAM clock pin loads as much as 40 flops, which slows the edge of a
+# leaf buffer sized for a handful. Each SRAM therefore gets a buffer of its
+# own beside its pin, driven from the same net as the nearest leaf buffer, so
+# it sits at the leaves' depth of the tree.
+proc driver_input_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  fail "no driver input on [$net getName]"
+}
+
+if {[llength $sram_clock_pins] > 0} {
+  set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+}
 foreach iterm $sram_clock_pins {
   set leaf [nearest_register_clock_net $iterm]
-  $iterm connect $leaf
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  set branch [driver_input_net $leaf]
+  set macro [$iterm getInst]
+  set name [string map {. _ / _} [$macro getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the pin, outside the macro's halo
+  set box [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+    set x [expr {[$macro_box xMin] - [dbu [expr {$macro_halo + 1.0}]]}]
+  } else {
+    set x [expr {[$macro_box xMax] + [dbu [expr {$macro_halo + 1.0}]]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$macro getName]/[[$iterm getMTerm] getName] on [$buffer getName] from [$branch getName], beside [$leaf getName]"
 }
+detailed_placement
 
 # Constraints against the built tree
 # The port budgets count from the registers' mean clock arrival, which the

@@ -24,4 +24,4 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(GDS_LAYOUTS_$$*)
 	  $(PYTHON_EXE) flow/gds.py > $(BUILD)/$*/logs/gds.log 2>&1 || (tail -n 20 $(BUILD)/$*/logs/gds.log; exit 1)
 
 .PHONY: gds
-gds: $(SLICE)/final.gds
+gds: $(SLICE)/final.gds $(TOP)/final.gds

@@ -13,6 +13,24 @@ set block [ord::get_db_block]
 # repair_design runs, so that scan_en gets its buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# Port buffers
+# Every switching port gets a buffer of its own beside the pin, so the
+# logic inside never sees the outside wire. buffer_ports passes over inputs
+# under case analysis, so scan_en is free here and test_mode is freed too.
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports test_mode]
+
+# Repair would otherwise remove a port buffer where that gains a few
+# picoseconds. It may still resize them.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net ne ""} {
+    set_dont_touch $net
+  }
+}
+
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin

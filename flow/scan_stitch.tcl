@@ -3,9 +3,9 @@
 # horizontal bands of the placement and cut that path into chains of equal
 # length. At the top, each core chain first runs through the same chain of
 # every slice and then through its share of the top's core flops. A lockup
-# latch goes wherever a chain changes clock, and no chain may end on the
-# first stage of a synchronizer, whose output would then leave the chip
-# unsettled.
+# latch goes wherever a chain changes clock or leaves a slice, and no chain
+# may end on the first stage of a synchronizer, whose output would then
+# leave the chip unsettled.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -288,8 +288,9 @@ proc element_domain {element} {
 }
 
 # The latch holds the previous element's data through the low phase of its
-# clock, so the next element, on another clock, can take it late.
-proc lockup {net clock near} {
+# clock, so the next element, on another clock or behind another level's
+# tree, can take it late. It stands beside the next element's scan input.
+proc lockup {net clock next_input} {
   set master [[ord::get_db] findMaster $::lockup_master]
   incr ::serial
   set latch [odb::dbInst_create [ord::get_db_block] $master scan_lockup_$::serial]
@@ -297,8 +298,8 @@ proc lockup {net clock near} {
   [$latch findITerm CLK] connect $clock
   set out [new_net scan_lockup_q]
   [$latch findITerm Q] connect $out
-  lassign [centre $near] x y
-  $latch setLocation $x $y
+  set box [$next_input getBBox]
+  $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $latch setPlacementStatus PLACED
   incr ::lockups
   return $out
@@ -315,10 +316,12 @@ dict for {chain entry} $chains {
   set previous_domain $domain
   foreach element $members {
     set this_domain [element_domain $element]
-    if {$previous ne "" && $this_domain ne $previous_domain} {
-      set net [lockup $net [element_clock $previous] [lindex $element 1]]
-    }
     set iterm [scan_input $element]
+    # A chain leaving a slice crosses from the slice's clock tree to the
+    # top's or the next slice's, so it gets a lockup as a change of clock does.
+    if {$previous ne "" && ($this_domain ne $previous_domain || [lindex $previous 0] ne "flop")} {
+      set net [lockup $net [element_clock $previous] $iterm]
+    }
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
     }

@@ -94,12 +94,13 @@ set place_density 0.70
 set setup_margin 0
 
 # Clock tree and repair after it
-# The SRAMs' clock pins are left out of the tree and joined to the
-# register leaves after it. Hold is repaired with a few picoseconds in hand,
-# which the slice loses when the top times it flat.
+# The SRAMs' clock pins are left out of the tree and each joined after it
+# to a buffer of its own at the leaves' depth. Hold is repaired with 10 ps
+# in hand, since the slice loses 4 to 6 ps of hold when the top times it flat.
 set sram_clock_pin clk
+set sram_clock_buffer BUFx6f_ASAP7_75t_R
 set cts_args {-max_skew 30}
-set hold_margin 5
+set hold_margin 10
 
 # Fill
 # Each flavour's cells need fill of the same implant beside them.

@@ -113,7 +113,10 @@ set scan_band_height 4.32
 
 # Placement and repair
 set place_density 0.70
-set setup_margin 0
+# The chain links between slices are the longest wires at the top, and the
+# routed wires took about 15 ps more than the estimates. Repair keeps 20 ps
+# in hand for that.
+set setup_margin 20
 
 # Clock tree and repair after it
 # The slices' clock pins are sinks of the tree, balanced by the insertion
