@@ -1,4 +1,4 @@
-include = "signoff/yorkton_attn.limits.toml"
+include = ["signoff/yorkton_attn.limits.toml", "signoff/yorkton_attn.sources.toml"]
 design = "designs/yorkton_attn.json"
 
 [files]
@@ -33,3 +33,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains where a chain leaves a slice or changes clock; they are transparent in the low phase of the launching clock and only carry scan data"
