@@ -25,30 +25,46 @@ PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DIR=$(BUILD)/attn_slice MODE=$(1) CORNER=$(2)
   $(FLAT_STA) -log $(FLAT_DIR)/logs/$(5).log scripts/flat_timing.tcl > /dev/null
 endef
 
-# The functional sessions also trace and time the bank access pipeline.
+# $(call flat_keep,RESULTS,LOG NAME): keeps the results of a session that ran to its verdict
+# A session that stops short leaves no verdict line, and the rule fails.
+define flat_keep
+	for result in $(1); do \
+	  grep -Eq "^(PASS|OPEN|FAIL) " $$result.part || { tail -n 5 $(FLAT_DIR)/logs/$(2).log; exit 1; }; \
+	  mv $$result.part $$result; done
+endef
+
+# Fails on a result without a pass, or with a failure
+flat_verdict = status=0; for result in $(1); do \
+  grep -Eq "^(PASS|OPEN) " $$result && ! grep -q "^FAIL " $$result || { cat $$result; status=1; }; done; exit $$status
+
+# The functional sessions also trace and time the bank access pipeline. A
+# session keeps its results whatever their verdict, so that the bank paths
+# stand apart from the flat timing's own verdict.
 $(FLAT_DIR)/func_%.txt $(FLAT_DIR)/bank_paths_%.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkton_attn.func.sdc scripts/bank_paths.tcl)
 	mkdir -p $(FLAT_DIR)/logs
-	$(call flat_session,func,$*,constraints/yorkton_attn.func.sdc,$(FLAT_DIR)/func_$*.txt.part,func_$*,BANK_PATHS=$(FLAT_DIR)/bank_paths_$*.txt.part) \
-	  || (cat $(FLAT_DIR)/func_$*.txt.part $(FLAT_DIR)/bank_paths_$*.txt.part; tail -n 3 $(FLAT_DIR)/logs/func_$*.log; exit 1)
-	mv $(FLAT_DIR)/func_$*.txt.part $(FLAT_DIR)/func_$*.txt
-	mv $(FLAT_DIR)/bank_paths_$*.txt.part $(FLAT_DIR)/bank_paths_$*.txt
+	rm -f $(FLAT_DIR)/func_$*.txt.part $(FLAT_DIR)/bank_paths_$*.txt.part
+	$(call flat_session,func,$*,constraints/yorkton_attn.func.sdc,$(FLAT_DIR)/func_$*.txt.part,func_$*,BANK_PATHS=$(FLAT_DIR)/bank_paths_$*.txt.part) || true
+	$(call flat_keep,$(FLAT_DIR)/func_$*.txt $(FLAT_DIR)/bank_paths_$*.txt,func_$*)
 
 $(FLAT_DIR)/shift_%.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkton_attn.shift.sdc)
 	mkdir -p $(FLAT_DIR)/logs
-	$(call flat_session,shift,$*,constraints/yorkton_attn.shift.sdc,$@.part,shift_$*) \
-	  || (cat $@.part; tail -n 3 $(FLAT_DIR)/logs/shift_$*.log; exit 1)
-	mv $@.part $@
+	rm -f $@.part
+	$(call flat_session,shift,$*,constraints/yorkton_attn.shift.sdc,$@.part,shift_$*) || true
+	$(call flat_keep,$@,shift_$*)
 
 $(FLAT_DIR)/bank_paths.txt: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/bank_paths_$(corner).txt)
 	cat $^ > $@
 
-# The check must fail a core clock cut to 600 ps, and a top whose last slice
-# copy has no parasitics. Neither may pass through the pending list.
-$(FLAT_DIR)/fails_clock.txt: $(FLAT_INPUTS) $(call flat_sources,tests/cases/yorkton_attn.tight.sdc)
+# The checks must fail a core clock cut to 600 ps, at the top and on the bank
+# paths, and a top whose last slice copy has no parasitics. None may pass
+# through the pending list.
+$(FLAT_DIR)/fails_clock.txt: $(FLAT_INPUTS) $(call flat_sources,tests/cases/yorkton_attn.tight.sdc scripts/bank_paths.tcl)
 	mkdir -p $(FLAT_DIR)/logs
-	if $(call flat_session,func,SS,tests/cases/yorkton_attn.tight.sdc,$@.part,fails_clock,PENDING=/dev/null); then \
+	if $(call flat_session,func,SS,tests/cases/yorkton_attn.tight.sdc,$@.part,fails_clock,PENDING=/dev/null \
+	  BANK_PATHS=$(FLAT_DIR)/fails_clock_banks.txt); then \
 	  cat $@.part; echo "flat timing passed a 600 ps clock"; exit 1; fi
-	grep "^FAIL yorkton_attn:flat_timing:func/SS: negative slack" $@.part
+	grep "^FAIL yorkton_attn.flat_timing.func.SS: negative slack" $@.part
+	grep "^FAIL yorkton_attn.bank_paths.SS: negative slack" $(FLAT_DIR)/fails_clock_banks.txt
 	mv $@.part $@
 
 FLAT_SEVEN_COPIES := SLICE_COPIES="u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6"
@@ -57,16 +73,31 @@ $(FLAT_DIR)/fails_copy.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkt
 	mkdir -p $(FLAT_DIR)/logs
 	if $(call flat_session,func,SS,constraints/yorkton_attn.func.sdc,$@.part,fails_copy,PENDING=/dev/null $(FLAT_SEVEN_COPIES)); then \
 	  cat $@.part; echo "flat timing passed a slice copy without parasitics"; exit 1; fi
-	grep "^FAIL yorkton_attn:flat_timing:func/SS: incomplete parasitics" $@.part
+	grep "^FAIL yorkton_attn.flat_timing.func.SS: incomplete parasitics" $@.part
+	mv $@.part $@
+
+# Bank 3's crossbar input registers (link bits 864 to 1151) become inverters
+# in a copy of the top, so the bank reaches every lane in seven edges.
+$(FLAT_DIR)/fails_depth.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkton_attn.func.sdc \
+  scripts/bank_paths.tcl scripts/bypass_registers.py)
+	mkdir -p $(FLAT_DIR)/logs
+	python3 scripts/bypass_registers.py $(BUILD)/yorkton_attn/routed.v $(FLAT_DIR)/bypassed_top.v u_crossbar.link 864 1151
+	if $(call flat_session,func,SS,constraints/yorkton_attn.func.sdc,$(FLAT_DIR)/fails_depth_top.txt,fails_depth,\
+	  PENDING=/dev/null TOP_NETLIST=$(FLAT_DIR)/bypassed_top.v BANK_PATHS=$@.part); then \
+	  cat $@.part; echo "the bank path check passed a bank with seven edges"; exit 1; fi
+	grep "^pairs not at 8 edges *8$$" $@.part
+	grep "^FAIL yorkton_attn.bank_paths.SS: pipeline depth" $@.part
 	mv $@.part $@
 
 # all four sessions, functional and shift at SS and FF
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+	@$(call flat_verdict,$^)
 
 # the bank path tables of the functional sessions
 bank-paths: $(FLAT_DIR)/bank_paths.txt
+	@$(call flat_verdict,$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/bank_paths_$(corner).txt))
 
-# the check seen to fail on a tight clock and on a missing slice SPEF
-flat-timing-fails: $(FLAT_DIR)/fails_clock.txt $(FLAT_DIR)/fails_copy.txt
+# the checks seen to fail on a tight clock, a missing slice SPEF and a short bank path
+flat-timing-fails: $(FLAT_DIR)/fails_clock.txt $(FLAT_DIR)/fails_copy.txt $(FLAT_DIR)/fails_depth.txt
 
 .PHONY: flat-timing bank-paths flat-timing-fails
