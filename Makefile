@@ -25,6 +25,7 @@ FORCE:
 -include tools/sim.mk
 -include tools/scan_shift.mk
 include tools/pnr.mk
+-include tools/flat_timing.mk
 
 SLICE := $(BUILD)/attn_slice
 TOP := $(BUILD)/yorkton_attn
@@ -69,8 +70,8 @@ floorplan: $(SLICE)/floorplan.odb $(TOP)/floorplan.odb
 # floorplan and scan targets of both levels, and the check seen to fail on a bad input
 check: $(SLICE)/check.log $(TOP)/check.log $(BUILD)/check_fails.log
 
-# a picture of each placed level
-pictures: $(SLICE)/placed.png $(TOP)/placed.png
+# a picture of each level, placed and routed
+pictures: $(SLICE)/placed.png $(TOP)/placed.png $(SLICE)/routed.png $(TOP)/routed.png
 
 # Stages
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(call stage_inputs,flow/floorplan.tcl)
@@ -113,9 +114,13 @@ $(SLICE)/attn_slice_%.lib: $(SLICE)/routed.odb $(call stamp,flow/abstract.tcl $(
 	$(call pnr_stage,attn_slice,abstract,abstract_$*,VIEW=$*)
 
 # Pictures
-$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* SLICE_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb $(call stamp,flow/picture.tcl)
+	STAGE=placed LEVEL=$* BUILD_DIR=$(BUILD)/$* SLICE_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD_PICTURE) -log $(BUILD)/$*/logs/picture.log flow/picture.tcl > /dev/null
+
+$(BUILD)/%/routed.png: $(BUILD)/%/routed.odb $(call stamp,flow/picture.tcl)
+	STAGE=routed LEVEL=$* BUILD_DIR=$(BUILD)/$* SLICE_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_PICTURE) -log $(BUILD)/$*/logs/picture_routed.log flow/picture.tcl > /dev/null
 
 # Floorplan check
 $(BUILD)/%/check.log: $(BUILD)/%/placed.odb scripts/check_floorplan.tcl
@@ -192,7 +197,7 @@ signoff-slice: all
 signoff-top: all
 	$(SIGNOFF) run signoff/yorkton_attn.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/yorkton_attn
 
-own-checks: all ci-slack ci-scan control-x
+own-checks: all ci-slack ci-scan control-x flat-timing bank-paths flat-timing-fails
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
