@@ -7,6 +7,30 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
+# Placement regions
+# A region holds the registers of a unit near the pins that it serves, where
+# the port budget leaves too little for a wire across the die.
+if {[info exists placement_regions]} {
+  foreach {name box pattern} $placement_regions {
+    lassign $box x1 y1 x2 y2
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      fail "placement region $name matches no instance"
+    }
+    puts "placement region $name: $members instances"
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 # The channels' density caps only steer global placement. We drop them now,
