@@ -8,9 +8,9 @@ set stage $::env(STAGE)
 read_physical
 read_def [require_file $build_dir/$stage.def]
 
-set options {Layers/M1 false}
+set options [list -display_option {Layers/M1 false}]
 if {$stage eq "routed"} {
-  # The top's M8 and M9 mesh and the slices' M6 straps cover the signals
-  lappend options Layers/M8 false Layers/M9 false Misc/Instances/Physical false
+  # The top's M8 and M9 mesh would cover the signals
+  lappend options -display_option {Layers/M8 false} -display_option {Layers/M9 false}
 }
-save_image -width $picture_width -display_option $options $build_dir/$stage.png
+save_image -width $picture_width {*}$options $build_dir/$stage.png

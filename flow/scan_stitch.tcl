@@ -82,14 +82,15 @@ foreach domain [dict keys $flops_by_domain] {
   }
 }
 
-# Synchronizer first stages
-# A flop whose data cone, within a few gates, reaches a flop of another
-# domain takes a crossing. The synchronous reset gate in front of a
-# synchronizer's first stage is such a cone.
+# Crossing first stages
+# A flop whose data cone reaches a flop of another domain takes a crossing:
+# a synchronizer's first stage behind its reset gate, or the register that
+# takes held handshake data through a read multiplexer. Only the flops that
+# could end a chain are searched, twelve gates deep.
 proc crossing_sources {inst domain} {
   set frontier [list [[$inst findITerm D] getNet]]
   set seen [dict create]
-  for {set depth 0} {$depth < 4 && $frontier ne ""} {incr depth} {
+  for {set depth 0} {$depth < 12 && $frontier ne ""} {incr depth} {
     set next {}
     foreach net $frontier {
       if {$net eq "NULL" || [dict exists $seen $net]} {
@@ -120,12 +121,12 @@ proc crossing_sources {inst domain} {
 }
 
 set first_stages [dict create]
-dict for {inst domain} $domain_of {
-  if {[crossing_sources $inst $domain]} {
-    dict set first_stages $inst 1
+proc first_stage {inst} {
+  if {![dict exists $::first_stages $inst]} {
+    dict set ::first_stages $inst [crossing_sources $inst [dict get $::domain_of $inst]]
   }
+  return [dict get $::first_stages $inst]
 }
-puts "synchronizer first stages: [dict size $first_stages]"
 
 # Serpentine order
 proc serpentine {flops} {
@@ -179,11 +180,11 @@ dict for {domain spec} $scan_domains {
     foreach inst [lindex $pieces $i] {
       lappend members [list flop $inst]
     }
-    # A synchronizer's first stage moves away from the end of the chain
+    # A crossing's first stage moves away from the end of the chain
     set last [expr {[llength $members] - 1}]
     for {set k $last} {$k > 0} {incr k -1} {
       set element [lindex $members $k]
-      if {[lindex $element 0] ne "flop" || ![dict exists $first_stages [lindex $element 1]]} {
+      if {[lindex $element 0] ne "flop" || ![first_stage [lindex $element 1]]} {
         break
       }
     }

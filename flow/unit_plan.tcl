@@ -68,10 +68,13 @@ if {$die_margin_x < 1.0} {
 # The north row stands as drawn, with its ports on its south edge. The
 # south row is mirrored about x, so its ports face north into the spine.
 # x steps by 0.432 um, a common multiple of the site width and the M5
-# pitch, so that every copy's pins stay on the top's tracks.
+# pitch, so that every copy's pins stay on the top's tracks. The column
+# pitch is rounded down to that step, so no channel is wider than planned.
+set column_pitch [expr {floor(($slice_width + $column_channel) / $placement_step + 1e-9) * $placement_step}]
+set column_origin [expr {floor(($top_width - 4 * $slice_width - 3 * ($column_pitch - $slice_width))
+  / 2 / $placement_step) * $placement_step}]
 proc column_x {column} {
-  set x [expr {$::die_margin_x + $column * ($::slice_width + $::column_channel)}]
-  return [expr {floor($x / $::placement_step) * $::placement_step}]
+  return [expr {$::column_origin + $column * $::column_pitch}]
 }
 set north_row_y [expr {floor(($top_height - $die_margin_y - $slice_height) / $row_height) * $row_height}]
 set south_row_y [expr {ceil($die_margin_y / $row_height) * $row_height}]

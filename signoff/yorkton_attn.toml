@@ -1,5 +1,7 @@
 include = ["signoff/yorkton_attn.limits.toml", "signoff/yorkton_attn.sources.toml"]
 design = "designs/yorkton_attn.json"
+# The top's GDS holds eight slices, so its layout checks get twice the time.
+patience = 2
 
 [files]
 synth = "build/yorkton_attn/synth.v"

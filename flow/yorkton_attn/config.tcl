@@ -118,7 +118,7 @@ set place_density 0.70
 # off the port budget, so they stay at the west end of the spine beside the
 # fill pins. Their outputs then cross to the fill bus stage in a whole cycle.
 set placement_regions [list \
-  fill_entry [list 1.08 [expr {$spine_bottom + 2}] 41.08 [expr {$spine_top - 2}]] {u_fill.*}]
+  fill_entry [list 1.08 [expr {$spine_bottom + 2}] 25.08 [expr {$spine_top - 2}]] {u_fill.*}]
 # The chain links between slices are the longest wires at the top, and the
 # routed wires took about 15 ps more than the estimates. Repair keeps 20 ps
 # in hand for that.
