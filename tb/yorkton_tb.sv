@@ -29,8 +29,10 @@ module yorkton_tb;
   real period_ns = 0.952;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  // Both resets start high and fall at time 0, so that every asynchronous
+  // clear sees an edge at power-up, whatever the registers' first values.
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
 
   // Ports
   logic fill_valid = 1'b0;
