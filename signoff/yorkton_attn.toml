@@ -32,9 +32,9 @@ model = ["sim/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage = "layout"
-reason = "the scan chains are stitched in the layout"
+reason = "the scan chains are stitched in the layout, with a lockup latch in front of each slice's scan inputs but the first slice's"
 
 [[allow]]
 what = "latch"

@@ -63,8 +63,11 @@ set tap_reach 30.0
 # M5 runs across the macros too, where it picks up their M4 supply bars.
 set grid_pin_layers M6
 set rail_layers {M1 M2}
+# M5 straps stand every 2.7 um: at 5.4 um the static drop reached 0.59%
+# of the supply at the leaf clock buffers, against 0.5%, most of it along
+# the rails and the via stacks between the straps.
 set core_straps {
-  M5 {width 0.12 pitch 5.4 offset 1.2}
+  M5 {width 0.12 pitch 2.7 offset 1.2}
   M6 {width 0.288 pitch 5.4 offset 1.2}
 }
 set core_connects {
