@@ -44,20 +44,21 @@ module reset_unit (
 
   // Slice reset pipeline
   // These stages carry the synchronized reset to the slices. They clear at
-  // once with core_rst_n, so that no slice runs on power-up state while the
-  // core is in reset, and pass the release on three cycles late, which the
-  // minimum reset length of 32 cycles easily covers.
+  // once with rst_n, as the synchronizers do, so that no slice runs on
+  // power-up state while the core is in reset, and pass the release on three
+  // cycles after core_rst_n, which the minimum reset length of 32 cycles
+  // easily covers.
   logic       slice_rst_shared;
   logic [7:0] slice_rst_near;
   logic [7:0] slice_rst_far;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       slice_rst_shared <= 1'b0;
       slice_rst_near <= '0;
       slice_rst_far <= '0;
     end else begin
-      slice_rst_shared <= 1'b1;
+      slice_rst_shared <= core_rst_n;
       slice_rst_near <= {8{slice_rst_shared}};
       slice_rst_far <= slice_rst_near;
     end
