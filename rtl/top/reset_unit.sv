@@ -1,4 +1,4 @@
-// Reset synchronizers for both clock domains and the slices' reset pipeline.
+// Reset synchronizers for both clock domains and for each slice.
 module reset_unit (
   input  logic       clk,
   input  logic       reg_clk,
@@ -42,28 +42,18 @@ module reset_unit (
     .rst_n_out(core_rst_in_reg_n)
   );
 
-  // Slice reset pipeline
-  // These stages carry the synchronized reset to the slices. They clear at
-  // once with rst_n, as the synchronizers do, so that no slice runs on
-  // power-up state while the core is in reset, and pass the release on three
-  // cycles after core_rst_n, which the minimum reset length of 32 cycles
-  // easily covers.
-  logic       slice_rst_shared;
-  logic [7:0] slice_rst_near;
-  logic [7:0] slice_rst_far;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slice_rst_shared <= 1'b0;
-      slice_rst_near <= '0;
-      slice_rst_far <= '0;
-    end else begin
-      slice_rst_shared <= core_rst_n;
-      slice_rst_near <= {8{slice_rst_shared}};
-      slice_rst_far <= slice_rst_near;
-    end
+  // Slice resets
+  // Each slice takes rst_n through a synchronizer of its own, so that a
+  // slice is in reset from power-up as the core is. The synchronizers may
+  // release a cycle apart from one another and from the core, which the
+  // eight quiet cycles of the streams after a reset cover.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice_sync
+    reset_sync u_sync (
+      .clk      (clk),
+      .rst_n_in (rst_n),
+      .test_mode(test_mode),
+      .rst_n_out(slice_rst_n[slice])
+    );
   end
-
-  assign slice_rst_n = slice_rst_far;
 
 endmodule
