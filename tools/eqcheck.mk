@@ -31,9 +31,7 @@ EQ_CONTROL_yorkton_attn = control_rule: off
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real folder of eq/ with its inputs in eq/in/.
 # Scan is compared in functional mode: scan_en and test_mode are held at 0,
-# and scan_out leaves both the reference and a copy of the netlist. The
-# blocks' scan inputs are left open in both, since the layout puts lockup
-# latches in the chains between blocks.
+# and scan_out leaves both the reference and a copy of the netlist.
 .SECONDEXPANSION:
 $(BUILD)/%/eq/verdict.txt: $$(NETLIST_$$*) $(BUILD)/%/synth.v $$(RTL_$$*) tools/eqcheck.mk
 	rm -rf $(BUILD)/$*/eq
@@ -43,7 +41,6 @@ $(BUILD)/%/eq/verdict.txt: $$(NETLIST_$$*) $(BUILD)/%/synth.v $$(RTL_$$*) tools/
 	  $(RTL_$*) > $(BUILD)/$*/eq/ref.log 2>&1 || (tail -n 20 $(BUILD)/$*/eq/ref.log; exit 1)
 	perl -0pe 's/(module\s+$*\s*\([^;]*?),\s*scan_out\s*([,)])/$$1$$2/s; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
 	  $(NETLIST_$*) > $(BUILD)/$*/eq/in/net.v
-	perl -0pi -e 's/\.scan_in\s*\((?:[^()]|\([^()]*\))*\)/.scan_in()/g' $(BUILD)/$*/eq/in/net.v $(BUILD)/$*/eq/in/ref.v
 	cp -r $(BUILD)/$*/synth/hints $(BUILD)/$*/eq/in/hints
 	{ \
 	  echo "input_paths:"; \
