@@ -10,5 +10,7 @@ source [file join [file dirname [info script]] attn_slice.sdc]
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$slice_edge -max [expr {round($clk_period * (1 - $share_scan))}] $scan_inputs
 set_input_delay {*}$slice_edge -min 0 $scan_inputs
-set_output_delay {*}$slice_edge -max [expr {round($clk_period * (1 - $share_scan))}] [get_ports scan_out*]
+# Each chain leaves through a lockup latch that opens in the low phase, so
+# scan_out changes half a period late, and the top gets the last quarter.
+set_output_delay {*}$slice_edge -max [expr {round($clk_period * 0.25)}] [get_ports scan_out*]
 set_output_delay {*}$slice_edge -min 0 [get_ports scan_out*]

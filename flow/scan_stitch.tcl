@@ -3,9 +3,9 @@
 # horizontal bands of the placement and cut that path into chains of equal
 # length. At the top, each core chain first runs through the same chain of
 # every slice and then through its share of the top's core flops. A lockup
-# latch goes wherever a chain changes clock or leaves a slice, and no chain
-# may end on the first stage of a synchronizer, whose output would then
-# leave the chip unsettled.
+# latch goes wherever a chain changes clock, and at the end of each of a
+# slice's chains, and no chain may end on the first stage of a synchronizer,
+# whose output would then leave the chip unsettled.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -288,10 +288,10 @@ proc element_domain {element} {
   return [clock_root [element_clock $element]]
 }
 
-# The latch holds the previous element's data through the low phase of its
+# The latch holds the previous element's data through the high phase of its
 # clock, so the next element, on another clock or behind another level's
-# tree, can take it late. It stands beside the next element's scan input.
-proc lockup {net clock next_input} {
+# tree, can take it late. It stands beside the pin that it drives.
+proc lockup {net clock near} {
   set master [[ord::get_db] findMaster $::lockup_master]
   incr ::serial
   set latch [odb::dbInst_create [ord::get_db_block] $master scan_lockup_$::serial]
@@ -299,7 +299,7 @@ proc lockup {net clock next_input} {
   [$latch findITerm CLK] connect $clock
   set out [new_net scan_lockup_q]
   [$latch findITerm Q] connect $out
-  set box [$next_input getBBox]
+  set box [$near getBBox]
   $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $latch setPlacementStatus PLACED
   incr ::lockups
@@ -318,9 +318,7 @@ dict for {chain entry} $chains {
   foreach element $members {
     set this_domain [element_domain $element]
     set iterm [scan_input $element]
-    # A chain leaving a slice crosses from the slice's clock tree to the
-    # top's or the next slice's, so it gets a lockup as a change of clock does.
-    if {$previous ne "" && ($this_domain ne $previous_domain || [lindex $previous 0] ne "flop")} {
+    if {$previous ne "" && $this_domain ne $previous_domain} {
       set net [lockup $net [element_clock $previous] $iterm]
     }
     if {[$iterm getNet] ne "NULL"} {
@@ -331,6 +329,12 @@ dict for {chain entry} $chains {
     set previous $element
     set previous_domain $this_domain
   }
+  # A chain that leaves the level passes a lockup latch on its last clock,
+  # so the next level, behind another clock tree, can take it late.
+  if {$scan_out_lockup} {
+    set net [lockup $net [element_clock $previous] [[lindex $previous 1] findITerm QN]]
+  }
+
   # A buffer drives the scan output, so that a chain that ends on an output
   # register never ties two ports to one net.
   set old_net [clear_driver [port_net scan_out\[$chain\]]]

@@ -51,12 +51,22 @@ modes = ["func", "shift"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["shift"]
 input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+
+# scan_out leaves through a lockup latch that opens in the low phase
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_pct = [0.0, 25.0]
 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice takes its reset already synchronized from the top and has no reset synchronizer to bypass; the port stays so that both levels share one scan port set"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch ends each scan chain of the slice, transparent in the low phase of clk, so the next slice or the top may clock the chain late; it carries scan data only"

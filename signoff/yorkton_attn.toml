@@ -32,11 +32,46 @@ model = ["sim/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched in the layout, with a lockup latch in front of each slice's scan inputs but the first slice's"
+reason = "the scan chains are stitched in the layout"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches on the scan chains where a chain leaves a slice or changes clock; they are transparent in the low phase of the launching clock and only carry scan data"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bus_side.link_req", "u_regs.u_core_side.link_ack", "u_regs.u_core_side.irq_level"]
+reason = "the register handshake's request and acknowledge and the interrupt level, each a level held until the far side answers, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset.u_reg_sync.stage*", "u_reset.u_reg_in_core_sync.stage*"]
+reason = "reg_rst_n asserts at once at the clears of its synchronizer in each domain and is released through them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage*", "u_reset.u_core_in_reg_sync.stage*", "u_reset.g_slice_sync*"]
+reason = "rst_n asserts at once at the clears of its synchronizers in each domain and for each slice and is released through them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bus_side.link_addr", "u_regs.u_bus_side.link_wdata", "u_regs.u_bus_side.link_we"]
+reason = "held handshake data: the register side changes it only while no request is open, and the core reads it only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core_side.link_rdata"]
+to = ["u_regs.u_bus_side.reg_rdata"]
+reason = "held read data: the core loads it before raising its acknowledge, and the register side takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+reason = "the raw resets' assertion reaches the synchronous-reset registers through the synchronizers' clears and through the gates on fill_ready, res_valid and reg_ack; each reset lasts at least 32 cycles of its clock (interface, Resets), so a register that misses the first edge takes the reset on the next, and the release is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan_in carries data only in scan shift, with scan_en high; in functional operation nothing takes it"

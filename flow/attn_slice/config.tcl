@@ -89,6 +89,9 @@ set scan_flop_masters {DFFHQNx* DFFHQx4*}
 set scan_master SDFHx1_ASAP7_75t_R
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
+# Every chain leaves the slice through a lockup latch, so the top or the
+# next slice may clock it late.
+set scan_out_lockup 1
 set scan_domains {clk {0 8 {}}}
 set scan_band_height 4.32
 

@@ -105,6 +105,8 @@ set scan_flop_masters {DFFHQNx* DFFHQx4*}
 set scan_master SDFHx1_ASAP7_75t_R
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
+# The slices' chains end in lockup latches of their own.
+set scan_out_lockup 0
 set scan_domains {
   clk {0 8 {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}}
   reg_clk {8 1 {}}
