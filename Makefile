@@ -31,6 +31,7 @@ SLICE := $(BUILD)/attn_slice
 TOP := $(BUILD)/yorkton_attn
 
 include flow/gds.mk
+include flow/checks.mk
 FLOW_COMMON := flow/common.tcl flow/unit_plan.tcl flow/tracks.tcl
 LEVEL_INPUTS_attn_slice := flow/attn_slice/config.tcl constraints/common.sdc \
   constraints/attn_slice.sdc $(SDC_attn_slice) $(SHIFT_SDC_attn_slice)
@@ -67,8 +68,10 @@ route-top: $(TOP)/routed.odb
 # floorplans alone
 floorplan: $(SLICE)/floorplan.odb $(TOP)/floorplan.odb
 
-# floorplan and scan targets of both levels, and the check seen to fail on a bad input
-check: $(SLICE)/check.log $(TOP)/check.log $(BUILD)/check_fails.log
+# floorplan and scan targets of both levels, placed and routed, and every
+# item seen to fail on a bad input
+check: $(SLICE)/check.log $(TOP)/check.log $(SLICE)/check_routed.log $(TOP)/check_routed.log \
+  $(BUILD)/check_fails.log $(BUILD)/check_fails_routed.log
 
 # a picture of each level, placed and routed
 pictures: $(SLICE)/placed.png $(TOP)/placed.png $(SLICE)/routed.png $(TOP)/routed.png
@@ -121,23 +124,6 @@ $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb $(call stamp,flow/picture.tcl)
 $(BUILD)/%/routed.png: $(BUILD)/%/routed.odb $(call stamp,flow/picture.tcl)
 	STAGE=routed LEVEL=$* BUILD_DIR=$(BUILD)/$* SLICE_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD_PICTURE) -log $(BUILD)/$*/logs/picture_routed.log flow/picture.tcl > /dev/null
-
-# Floorplan check
-$(BUILD)/%/check.log: $(BUILD)/%/placed.odb scripts/check_floorplan.tcl
-	LEVEL=$* DEF=$(BUILD)/$*/placed.def SLICE_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $@.part 2>&1 \
-	  || (cat $@.part; exit 1)
-	mv $@.part $@
-	grep -E "^(PASS|FAIL)" $@
-
-# The check must reject a top whose first fill pin has moved to the east edge.
-$(BUILD)/check_fails.log: $(TOP)/placed.odb scripts/check_floorplan.tcl scripts/move_pin.py
-	python3 scripts/move_pin.py $(TOP)/placed.def 'fill_data[0]' east $(BUILD)/moved_pin.def
-	if LEVEL=yorkton_attn DEF=$(BUILD)/moved_pin.def SLICE_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $@.part 2>&1; then \
-	  cat $@.part; echo "the check passed a moved pin"; exit 1; fi
-	grep "^FAIL pins_fill_west" $@.part
-	mv $@.part $@
 
 .PHONY: all synthesize place-slice abstracts place-top place route-slice route-top floorplan check pictures
 .SECONDARY:
