@@ -203,7 +203,7 @@ register.
 port               dir width meaning
 ================== === ===== ====================================================
 clk                in  1     core clock
-rst_n              in  1     synchronous reset from the top's reset pipeline
+rst_n              in  1     synchronous reset from its own synchronizer in the top
 scan_en            in  1     scan enable
 test_mode          in  1     test mode
 scan_in            in  8     chains

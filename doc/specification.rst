@@ -422,8 +422,11 @@ handshake whose data is held stable:
 * The interrupt is a level in the core domain, synchronized to ``reg_clk``.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. The slices get the core reset already
-synchronized and pipelined from the top. Functional registers reset
+synchronizer in its own domain. Each slice takes ``rst_n`` through a
+synchronizer of its own in the top, so no slice runs on power-up state while
+the core is in reset. The synchronizers may release a cycle apart, which the
+eight quiet cycles of the streams after a core reset cover.
+Functional registers reset
 synchronously (the ASAP7 scan flop has no asynchronous reset), so
 ``fill_ready``, ``res_valid`` and ``reg_ack`` are also gated by the raw reset of
 their domain so that they fall at once.
@@ -545,3 +548,13 @@ the output buffer do not shrink with W.
 
 The slice therefore needs more room than the first cut of 193 x 102 um, and
 the die grows with it; the floorplan scripts size both from the placed area.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fcf61dc. Its last change gives each slice a
+reset synchronizer of its own in place of a three-stage pipeline without
+reset, because the gate-level simulations of sign-off start from random
+power-up state and the slices ran on it for three cycles (run record R08). A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded in the run records with that
+reason.
