@@ -24,3 +24,12 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay -ignore_clock_latency -to [get_ports scan_out*] $core_period
 # No hold on scan_out in functional operation, where nothing captures it.
 set_false_path -hold -to [get_ports scan_out*]
+
+# Chain links between slices
+# Each slice chain ends in a lockup latch that opens in the low phase, and
+# its scan_out reaches only the scan input of the next slice or of a top
+# register. Functional operation holds scan_en at 0, so no register selects
+# those inputs, and the equivalence check with scan_en at 0 proves the
+# routed top equal to the RTL. These paths are false here; the shift mode
+# times them at its own period.
+set_false_path -through [get_pins u_slice_*/scan_out*]
