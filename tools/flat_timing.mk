@@ -7,7 +7,7 @@ FLAT_STA = laypnr -no_splash -threads $(FLAT_THREADS) -exit
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 # Committed inputs go by their content stamps where the Makefile defines them.
-flat_sources = $(if $(stamp),$(call stamp,$(1)),$(1))
+flat_sources = $(if $(value stamp),$(call stamp,$(1)),$(1))
 FLAT_INPUTS = $(BUILD)/yorkton_attn/routed.spef $(BUILD)/attn_slice/routed.spef \
   $(call flat_sources,scripts/flat_timing.tcl constraints/yorkton_attn.sdc constraints/common.sdc \
   flow/unit_plan.tcl flow/yorkton_attn/config.tcl flow/attn_slice/config.tcl signoff/pending)

@@ -19,7 +19,7 @@ SLICE_LIB ?=
 # Makefile defines content stamps, synthesis follows contents, not dates.
 synth_inputs = tools/synth.tcl tools/synth.mk constraints/common.sdc constraints/$(1).sdc \
   constraints/$(1).func.sdc designs/$(1).json $(RTL_$(1))
-synth_prerequisites = $(if $(stamp),$(call stamp,$(call synth_inputs,$(1))),$(call synth_inputs,$(1)))
+synth_prerequisites = $(if $(value stamp),$(call stamp,$(call synth_inputs,$(1))),$(call synth_inputs,$(1)))
 
 $(BUILD)/attn_slice/synth.v: $(call synth_prerequisites,attn_slice)
 	mkdir -p $(@D)
