@@ -61,11 +61,15 @@ module scan_shift_tb;
     repeat (2) @(negedge clk);
 
     // Line k holds the bits driven into the chains for the rising edge after
-    // it and the chain outputs left by the edges before it.
+    // it and the chain outputs left by the edges before it. The outputs are
+    // read just ahead of that rising edge, as a register of the next level
+    // takes them, since a chain that ends in a lockup latch changes in the
+    // low phase.
     for (int k = 0; k < cycles; k++) begin
       @(negedge clk);
-      observed = scan_out;
       scan_in = CHAINS'($urandom());
+      #(HALF_PERIOD - 0.01);
+      observed = scan_out;
       $fwrite(file, "%0d %b %b\n", k, scan_in, observed);
     end
     $fwrite(file, "END %0d\n", cycles);
