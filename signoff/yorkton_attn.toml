@@ -41,7 +41,8 @@ reason = "the scan chains are stitched in the layout"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_bus_side.link_req", "u_regs.u_core_side.link_ack", "u_regs.u_core_side.irq_level"]
-reason = "the register handshake's request and acknowledge and the interrupt level, each a level held until the far side answers, through a two-stage synchronizer"
+gated_by = ["test_mode"]
+reason = "the register handshake's request and acknowledge and the interrupt level, each a level held until the far side answers, through a two-stage synchronizer; the synchronizers' reset gates take test_mode, which the test modes hold still, through the reset bypass"
 
 [[crossing]]
 scheme = "reset"
