@@ -68,3 +68,7 @@ $(BUILD)/%/eq/verdict.txt: $$(NETLIST_$$*) $(BUILD)/%/synth.v $$(RTL_$$*) tools/
 
 .PHONY: eqcheck
 eqcheck: $(BUILD)/attn_slice/eq/verdict.txt $(BUILD)/yorkton_attn/eq/verdict.txt
+
+# The name that the rest of the build uses
+.PHONY: equivalence
+equivalence: eqcheck

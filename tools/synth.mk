@@ -33,3 +33,9 @@ $(BUILD)/yorkton_attn/synth.v: $(call synth_prerequisites,yorkton_attn) $(SLICE_
 
 .PHONY: synth
 synth: $(BUILD)/attn_slice/synth.v $(BUILD)/yorkton_attn/synth.v
+
+# The design tools that the build calls, for the CI entry point
+.PHONY: check-tools
+check-tools:
+	@for program in $(SYNTH) $(EQCHECK) $(SIM) $(firstword $(PNR)); do \
+	  command -v $$program > /dev/null || { echo "missing tool: $$program"; exit 1; }; done
