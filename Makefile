@@ -157,7 +157,7 @@ ci-early-top: ci-flow
 	$(SIGNOFF) run signoff/yorkton_attn.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES) --out $(CI)/yorkton_attn.early
 
 ci-equivalence: ci-flow
-	$(MAKE) eqcheck NETLIST_attn_slice=$(SLICE)/routed.v NETLIST_yorkton_attn=$(TOP)/routed.v
+	$(MAKE) equivalence NETLIST_attn_slice=$(SLICE)/routed.v NETLIST_yorkton_attn=$(TOP)/routed.v
 
 ci-slack: ci-flow
 	python3 scripts/check_slack.py attn_slice $(SLICE)/routed_summary.txt signoff/pending
