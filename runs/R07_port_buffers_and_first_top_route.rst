@@ -1,7 +1,7 @@
 R07: port buffers, SRAM clock buffers and the first routed top
 ==============================================================
 
-Commit 8a4db0e, ``make -j 3 PNR_THREADS=8 all`` from the synthesized
+Commit 2606bdd, ``make -j 3 PNR_THREADS=8 all`` from the synthesized
 netlists, so both levels went through the whole flow to GDS.
 
 Slice

@@ -18,4 +18,9 @@ R03   b5e5f99  yorkton_attn  placement +40.1    0       n/a  none      n/a   349
 R05   836a2c1  attn_slice    route     +19.8    0       +4.4 none      0     27,679   SRAM clocks on ungated leaves
 R06   92dc7e9  attn_slice    route     +15.2    0       +3.0 none      0     27,679   first sign-off misses listed
 R06   92dc7e9  yorkton_attn  placement +40.3    0       n/a  none      n/a   349,888
+R07   2606bdd  attn_slice    route     +29.2    0       +6.8 none      0     27,679   port and SRAM clock buffers
+R07   2606bdd  yorkton_attn  route     -39.2    -1,838  +4.3 none      0     349,888  fill path held at the west end
+R08   c975443  yorkton_attn  route     0.0      0       +3.6 none      0     349,888  first sign-off runs of both levels
+R09   b95d805  attn_slice    route     +14.0    0       +8.7 none      0     27,679   M5 every 2.7 um, chain-end lockups
+R09   b95d805  yorkton_attn  route     +31.6    0       +1.4 none      0     349,888  slice reset synchronizers, freeze
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
