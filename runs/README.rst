@@ -4,7 +4,9 @@ Runs
 Each row is one flow run at full size. Slack is setup at the SS corner in
 ps; hold, overflow and DRC are given once the flow reaches the stage that
 measures them. Area is the core area of the level in um2. The record of each
-run that decided something is beside this file.
+run that decided something is beside this file. ``signoff.csv`` holds the
+main figures of the last recorded sign-off run (the slice's in R09), written
+by the sign-off command with ``--record``; later runs are compared with it.
 
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
 run   commit   level         stage     WNS      TNS     hold overflow  DRC   area     decided
