@@ -448,7 +448,9 @@ Floorplan
 ---------
 
 The die is a 2.5:1 rectangle of 939.2 x 375.6 um. The slices stand in two rows
-of four with 12 um channels between columns. The south row is mirrored (MX) so
+of four with channels of 11.772 um between columns, the column pitch being
+rounded down to the 0.432 um step that keeps every copy's pins on the top's
+tracks, so no channel exceeds 12 um. The south row is mirrored (MX) so
 that every slice's ports face a horizontal spine about 120 um tall along the
 die's centre line, which holds all top logic. The fill path is at the spine's
 west end, the scheduler, crossbar and register block near the die centre, and
