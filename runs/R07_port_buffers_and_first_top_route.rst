@@ -24,16 +24,16 @@ of its own beside its pin, driven from the net that feeds the nearest leaf
 buffer, so it sits at the leaves' depth. Hold repair in the slice now keeps
 10 ps in hand, since flat timing costs a block 4 to 6 ps of hold.
 
-======================= ============ ============
-slice, routed           R06          R07
-======================= ============ ============
+======================= ================== ==================
+slice, routed           R06                R07
+======================= ================== ==================
 setup SS / FF           +15.2 / +157.5 ps  +29.2 / +185.6 ps
 hold SS / FF            +3.0 / +4.5 ps     +21.3 / +6.8 ps
-cells after the tree    73,476       72,825
-hold buffers            8,855        7,299
-wire                    418,281 um   414,250 um
-router violations       0            0
-======================= ============ ============
+cells after the tree    73,476             72,825
+hold buffers            8,855              7,299
+wire                    418,281 um         414,250 um
+router violations       0                  0
+======================= ================== ==================
 
 The sign-off run of this slice (R08) passes ``electrical``, and both
 pending rows were removed.

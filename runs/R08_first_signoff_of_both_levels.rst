@@ -1,5 +1,5 @@
 R08: first full sign-off runs of both levels, and what they changed
-==================================================================
+===================================================================
 
 Commits 2606bdd (slice) and c975443 (top), ``signoff run`` in full at each
 level with 4 and 6 cores. The slice's run took 73 minutes. The top's run was

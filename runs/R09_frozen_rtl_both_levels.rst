@@ -1,5 +1,5 @@
 R09: the frozen RTL through both levels, flat timing and sign-off
-================================================================
+=================================================================
 
 Commit b95d805 (the RTL frozen at fcf61dc), ``make -j 3 PNR_THREADS=8 all``
 from scratch, then the project's own checks and ``signoff run`` at each
