@@ -172,15 +172,17 @@ ci-scan: ci-flow
 
 # Sign-off
 # Every level from committed files to GDS, the sign-off command in full at
-# each level, and the project's own checks. Outside CI: it takes hours.
-SIGNOFF_OUT := $(BUILD)/signoff_full
+# each level, and the project's own checks. Outside CI: it takes hours. The
+# slice's run stays in its default folder, where the top's levels check reads
+# its verdict.
+SIGNOFF_OUT := $(BUILD)/signoff
 
 signoff: signoff-slice signoff-top own-checks
 
 signoff-slice: all
 	$(SIGNOFF) run signoff/attn_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/attn_slice
 
-signoff-top: all
+signoff-top: all signoff-slice
 	$(SIGNOFF) run signoff/yorkton_attn.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/yorkton_attn
 
 own-checks: all ci-slack ci-scan control-x flat-timing bank-paths flat-timing-fails
