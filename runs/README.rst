@@ -5,7 +5,7 @@ Each row is one flow run at full size. Slack is setup at the SS corner in
 ps; hold, overflow and DRC are given once the flow reaches the stage that
 measures them. Area is the core area of the level in um2. The record of each
 run that decided something is beside this file. ``signoff.csv`` holds the
-main figures of the last recorded sign-off run (the slice's in R09), written
+main figures of the last recorded sign-off run (the slice's in R09, unchanged in R10), written
 by the sign-off command with ``--record``; later runs are compared with it.
 
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
@@ -25,4 +25,6 @@ R07   2606bdd  yorkton_attn  route     -39.2    -1,838  +4.3 none      0     349
 R08   c975443  yorkton_attn  route     0.0      0       +3.6 none      0     349,888  first sign-off runs of both levels
 R09   b95d805  attn_slice    route     +14.0    0       +8.7 none      0     27,679   M5 every 2.7 um, chain-end lockups
 R09   b95d805  yorkton_attn  route     +31.6    0       +1.4 none      0     349,888  slice reset synchronizers, freeze
+R10   d4b325e  attn_slice    sign-off  +20.6    0       +8.6 none      0     27,679   slice bench, OPEN on mutants only
+R10   d238b20  yorkton_attn  sign-off  +16.4    0       +2.7 none      0     349,888  19 checks pass, run ended (memory)
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
