@@ -54,7 +54,17 @@ The worst setup path at SS ends at ``u_fill.skid_data[1][180]``. The flat
 timing of R09, which reads the slices' own parasitics as well, gave +14.0
 and +1.4 ps.
 
-Run s4b had not reported any check when this record was written.
+Run s4b, as far as it had reported when this record was written:
+
+::
+
+  PASS  power        4 of 4 items passed, 5441 s
+        note: each attn_slice counts with the 46.78 mW of its own run
+  PASS  macros       7 of 7 items passed, 6155 s
+
+Its routing, ir, clocks, sdc, constrained, exceptions, levels, goals and
+faults checks had not reported, and the run was stopped before the session
+ended, so they remain open for the top.
 
 Slice
 -----
