@@ -6,7 +6,8 @@ Usage: bump_sources.py GRID.def OUT.toml
 The bumps follow the specification (Sizes, power and margins): 16 um bumps
 at 50 um per rail over the M9 straps. VDD and VSS bump rows are staggered by
 25 um, so neighbouring bumps of the two rails never overlap. Each bump is
-modelled as feed points every 4 um along the M9 strap under it.
+modelled as feed points every 4 um along each M9 strap of its rail that
+runs under it.
 """
 
 import re
@@ -54,25 +55,30 @@ def read_straps(path):
 
 
 def bumps(straps, start_x, start_y):
-    """Feed points of one rail's bumps, bump by bump."""
+    """Feed points of one rail's bumps, and the number of bumps."""
     low = min(y1 for _, y1, _ in straps)
     high = max(y2 for _, _, y2 in straps)
     right = max(x for x, _, _ in straps)
     points = []
+    count = 0
     x_target = start_x
     while x_target <= right:
-        x, y1, y2 = min(straps, key=lambda strap: abs(strap[0] - x_target))
+        under = [strap for strap in straps if abs(strap[0] - x_target) <= BUMP_SIZE / 2]
+        if not under:
+            sys.exit("no strap under the bump column at x = %.3f" % x_target)
         y_centre = start_y
         while y_centre + BUMP_SIZE / 2 <= high:
             if y_centre - BUMP_SIZE / 2 >= low:
+                count += 1
                 steps = int(BUMP_SIZE / FEED_STEP)
-                for index in range(steps + 1):
-                    y = y_centre - BUMP_SIZE / 2 + index * FEED_STEP
-                    if y1 <= y <= y2:
-                        points.append((x, y))
+                for x, y1, y2 in under:
+                    for index in range(steps + 1):
+                        y = y_centre - BUMP_SIZE / 2 + index * FEED_STEP
+                        if y1 <= y <= y2:
+                            points.append((x, y))
             y_centre += BUMP_PITCH
         x_target += BUMP_PITCH
-    return points
+    return points, count
 
 
 def main():
@@ -88,12 +94,12 @@ def main():
     for net, (start_x, start_y) in RAIL_START.items():
         if net not in straps:
             sys.exit("no %s straps on %s in %s" % (net, LAYER, sys.argv[1]))
-        points = bumps(straps[net], start_x, start_y)
+        points, count = bumps(straps[net], start_x, start_y)
         if not points:
             sys.exit("no bump lands on %s" % net)
         body = ", ".join('["%s", %.3f, %.3f]' % (LAYER, x, y) for x, y in points)
         lines.append("%s = [%s]" % (net, body))
-        print("%s: %d feed points, %d bumps" % (net, len(points), len(points) // 5))
+        print("%s: %d feed points, %d bumps" % (net, len(points), count))
     with open(sys.argv[2], "w") as out:
         out.write("\n".join(lines) + "\n")
 

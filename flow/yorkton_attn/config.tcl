@@ -72,14 +72,21 @@ set tap_reach 30.0
 # form the mesh under the bumps, which sit at about 50 um per rail.
 # The cut pitches keep V6 and V8 arrays at the spacing that the rule deck
 # asks for.
+# The drop analysis feeds each slice's 47 mW at the middle of its M6 pin
+# straps, so the whole current climbs to the bumps near the slice's centre
+# line. With M8 and M9 at 25 um that read 5.2% against 2.5%. M8 and M9
+# carry nothing else, so they run at 8 um. Over the slices M7 runs at
+# 5.4 um, with a VSS strap on the centre line and VDD straps 2.7 um to
+# either side. On the database after the tree that read 2.2% for VDD and
+# 1.8% for VSS.
 set grid_pin_layers M9
 set rail_layers {M1 M2}
 set core_straps {
   M5 {width 0.12 pitch 5.4 offset 1.2}
   M6 {width 0.288 pitch 5.4 offset 1.2}
   M7 {width 0.544 pitch 10.8 offset 2.0}
-  M8 {width 1.6 pitch 25.0 offset 4.0}
-  M9 {width 1.6 pitch 25.0 offset 4.0}
+  M8 {width 1.6 pitch 8.0 offset 4.0}
+  M9 {width 1.6 pitch 8.0 offset 4.0}
 }
 set core_connects {
   {M1 M2}
@@ -92,7 +99,7 @@ set core_connects {
 set macro_grids {
   slice {attn_slice} {
     halo {0 0}
-    straps {M7 {width 0.544 pitch 10.8 offset 2.0}}
+    straps {M7 {width 0.544 pitch 5.4 offset 4.266}}
     connects {{M6 M7 0.078} {M7 M8}}
   }
 }
