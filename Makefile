@@ -59,7 +59,7 @@ place-top: $(TOP)/placed.odb
 # both levels placed
 place: place-slice place-top
 
-# the slice through clock tree, global and detailed route
+# the slice through clock tree, global and detailed route and the timing ECO
 route-slice: $(SLICE)/routed.odb
 
 # the top likewise
@@ -104,8 +104,11 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb $(call stage_inputs,flow/cts.tcl)
 $(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb $(call stage_inputs,flow/grt.tcl)
 	$(call pnr_stage,$*,grt,grt,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
 
-$(BUILD)/%/routed.odb: $(BUILD)/%/grt.odb $(call stage_inputs,flow/route.tcl)
+$(BUILD)/%/detailed.odb: $(BUILD)/%/grt.odb $(call stage_inputs,flow/route.tcl)
 	$(call pnr_stage,$*,route,route,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/detailed.odb $(call stage_inputs,flow/eco.tcl)
+	$(call pnr_stage,$*,eco,eco,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
 
 $(TOP)/floorplan.odb: $(SLICE)/attn_slice.lef $(SLICE)/attn_slice_SS.lib $(SLICE)/attn_slice_FF.lib
 
