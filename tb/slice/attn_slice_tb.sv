@@ -10,6 +10,7 @@ module attn_slice_tb;
   localparam int FILL_MARGIN = 12;
   localparam int CLOSE_SPACING = 80;
   localparam int RESET_CYCLES = 32;
+  localparam int CUT_GAP = 16;
   localparam int BANK = 5;
   localparam int MAX_JOBS = 4;
   localparam int MAX_GROUPS = 16;
@@ -159,7 +160,7 @@ module attn_slice_tb;
 
   // Bank contents
   logic [255:0] stored [128][4];
-  bit           stored_valid [128];
+  bit           stored_valid [128][4];
   logic [127:0] checksum_word [128];
   bit           checksum_valid [128];
   int           key_sum [64];
@@ -193,7 +194,7 @@ module attn_slice_tb;
     int entry;
     entry = index % 16;
     stored[index][beat] = data;
-    stored_valid[index] = beat == 3;
+    stored_valid[index][beat] = 1;
     tile_closed = 0;
     if (beat < 2) begin
       for (int element = 0; element < 32; element++)
@@ -229,6 +230,10 @@ module attn_slice_tb;
   int job_inject_index [MAX_JOBS];
   int job_inject_beat [MAX_JOBS];
   int job_count = 0;
+
+  int cut_position = -1;
+  int cut_index = -1;
+  int cut_checks = 0;
 
   bit group_filled [MAX_GROUPS];
   int group_ready [MAX_GROUPS];
@@ -326,6 +331,8 @@ module attn_slice_tb;
         fill_cycle(ours, beat, index, ours ? random_beat() : '0);
         if (beat == 3 && position % 128 / 8 == 15)
           bank_close_cycle[position % 8] = cycle;
+        if (position == cut_position && beat == 2)
+          return;
       end
 
       if (last || position % 128 == 127) begin
@@ -475,7 +482,7 @@ module attn_slice_tb;
   task automatic pulse_reset();
     logic [127:0] value_held;
     value_held = bank_rdata[255:128];
-    if (stored_valid[0] && value_held === stored[0][2][127:0])
+    if (stored_valid[0][2] && value_held === stored[0][2][127:0])
       fail("reset pulse set up with the value field equal to the word at address 0");
     hold_reset(RESET_CYCLES + rng_below(9));
     resets_held++;
@@ -539,7 +546,7 @@ module attn_slice_tb;
       if (landing.key) begin
         int index;
         index = landing.key_index;
-        if (stored_valid[index]) begin
+        if (stored_valid[index][landing.beat / 2]) begin
           logic [127:0] expected;
           expected = stored[index][landing.beat / 2][128 * (landing.beat % 2) +: 128] ^ key_flip;
           key_checks++;
@@ -568,10 +575,12 @@ module attn_slice_tb;
       if (landing.value) begin
         int index;
         index = landing.value_index;
-        if (stored_valid[index]) begin
+        if (stored_valid[index][2 + landing.beat / 2]) begin
           logic [127:0] expected;
           expected = stored[index][2 + landing.beat / 2][128 * (landing.beat % 2) +: 128] ^ value_flip;
           value_checks++;
+          if (index == cut_index && landing.beat < 2)
+            cut_checks++;
           if (bank_rdata[255:128] !== expected)
             fail($sformatf("value field of entry %0d beat %0d is %h, expected %h", index, landing.beat,
                            bank_rdata[255:128], expected));
@@ -600,11 +609,13 @@ module attn_slice_tb;
   end
 
   // Bank test
-  // Four stretches of jobs with resets between them. With BANK = 5 a last
+  // Five stretches of jobs with resets between them. With BANK = 5 a last
   // group of 126 or 127 positions fills this bank's tile, so its end-of-job
   // close is dropped, and one of 1 to 5 positions leaves the tile empty, so
   // its close writes zeros.
   task automatic test_bank();
+    int entry;
+
     set_injection();
     add_job(129 + rng_below(120));
     add_job(128);
@@ -627,9 +638,28 @@ module attn_slice_tb;
     set_injection();
     add_job(16 + rng_below(112));
     run_jobs();
+    pulse_reset();
 
-    if (key_checks < 1000 || value_checks < 1000 || checksum_checks < 1000 || resets_held < 3)
+    // Fill cut by a reset between the two value beats of one of this bank's
+    // positions, after a gap in which the first beat's words must reach the
+    // macros. The next job is shorter, so it reads that entry past its length.
+    entry = 4 + rng_below(11);
+    add_job(128);
+    cut_position = 8 * entry + BANK;
+    fill_job(0);
+    cut_position = -1;
+    fill_idle(CUT_GAP + rng_below(16));
+    pulse_reset();
+    cut_index = entry;
+
+    set_injection();
+    add_job(1 + rng_below(8 * entry));
+    run_jobs();
+
+    if (key_checks < 1000 || value_checks < 1000 || checksum_checks < 1000 || resets_held < 5)
       fail("too few reads or resets were checked");
+    if (cut_checks < 2)
+      fail("the words written before the cut were not read back");
   endtask
 
   // Run
@@ -650,7 +680,8 @@ module attn_slice_tb;
     join_none
 
     for (int index = 0; index < 128; index++) begin
-      stored_valid[index] = 0;
+      for (int beat = 0; beat < 4; beat++)
+        stored_valid[index][beat] = 0;
       checksum_valid[index] = 0;
     end
     reset_model();
