@@ -511,7 +511,15 @@ Static IR drop must stay within 3% per rail: 0.5% in the slice (from its M6
 pins to its cells) and 2.5% in the top (from the bumps to the slices' pins),
 counting 3.0 mW per ``fakeram_256x128`` and 1.8 mW per ``fakeram_256x64``. The
 top is fed from a bump array over M9, 16 um bumps at about 50 um per rail, each
-modelled as feed points along the M9 straps under it.
+modelled as feed points along every M9 strap of its rail under it.
+
+The sign-off drop analysis takes each slice as one load of about 47 mW, fed at
+the middle of its M6 pin straps, so the whole current of a slice climbs to the
+bumps along its centre line. A mesh of 1.6 um M8 and M9 straps at 25 um read
+5.2% for VDD there (run record R11). The top's mesh therefore runs at 8 um on
+both layers, which carry nothing else, and M7 over the slices runs at 5.4 um
+with a VSS strap on each slice's centre line and VDD straps 2.7 um to either
+side.
 
 SLVT cells are at most 35% of each level's cells. Timing carries 30 ps setup
 and 8 ps hold uncertainty and 5% OCV, and the SRAM's typical-only Liberty gets

@@ -5,7 +5,8 @@ Each row is one flow run at full size. Slack is setup at the SS corner in
 ps; hold, overflow and DRC are given once the flow reaches the stage that
 measures them. Area is the core area of the level in um2. The record of each
 run that decided something is beside this file. ``signoff.csv`` holds the
-main figures of the last recorded sign-off run (the slice's in R09, unchanged in R10), written
+main figures of the last recorded sign-off run of each level (the slice's
+from R09, unchanged in R10 and R11; the top's from R11), written
 by the sign-off command with ``--record``; later runs are compared with it.
 
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
@@ -27,4 +28,8 @@ R09   b95d805  attn_slice    route     +14.0    0       +8.7 none      0     27,
 R09   b95d805  yorkton_attn  route     +31.6    0       +1.4 none      0     349,888  slice reset synchronizers, freeze
 R10   d4b325e  attn_slice    sign-off  +20.6    0       +8.6 none      0     27,679   slice bench, OPEN on mutants only
 R10   d238b20  yorkton_attn  sign-off  +16.4    0       +2.7 none      0     349,888  19 checks pass, run ended (memory)
+R11   bbaa136  attn_slice    route     +14.0    0       +8.7 none      0     27,679   ECO stage leaves the slice as it is
+R11   bbaa136  yorkton_attn  route     +21.6    0       +6.0 none      0     349,888  8 um mesh, ECO from -10.8 ps
+R11   bbaa136  yorkton_attn  sign-off  +9.8     0       +7.1 none      0     349,888  28 checks pass, OPEN on levels
+R11   88c9565  attn_slice    sign-off  +20.6    0       +8.6 none      0     27,679   SIGNOFF PASS, mutants 26 of 30
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
