@@ -231,11 +231,24 @@ mutants and 85% of the control ones, which is what binds at a release. Its
 figures equal R10's, so its ``--record`` left the slice's rows of
 ``runs/signoff.csv`` as they were; s7 added the top's.
 
+Then ``signoff run signoff/yorkton_attn.toml -j 14 --record`` on commit
+8e0dfc0, whose changes since bbaa136 touch neither level's inputs (run
+s10), ran alone for 2 h 29 min::
+
+  PASS  lock, size, structure, design, bench, coverage, equiv, rtl,
+        crossings, gatesim, mutants, grid, power, placement, lvs, macros,
+        electrical, parasitics, corners, slack (42 of 42), drc,
+        exceptions, clocks, constrained, sdc, ir, routing, levels, goals
+  SIGNOFF PASS yorkton_attn: 29 passed
+
+Its figures equal s7's (setup +9.8 ps, hold +7.1 ps, 415.7 mW), so
+``runs/signoff.csv`` did not change.
+
 Not run
 -------
 
-The top has no whole run since the slice passed, so its levels check has
-not yet read a PASS and the top is not signed off. A clean-clone run of CI
-was not made for these commits; the flow stages and checks that CI runs
-were run on this build with ``make all``, ``make ci-slack ci-scan
-control-x`` and the function checks inside the sign-off runs.
+A clean-clone run of CI was not made for these commits; the flow stages
+and checks that CI runs were run on this build with ``make all``, ``make
+ci-slack ci-scan control-x`` and the function checks inside the sign-off
+runs. The flat timing miss above is not fixed, so the design is not
+signed off as a whole although each level's run passes.

@@ -32,4 +32,5 @@ R11   bbaa136  attn_slice    route     +14.0    0       +8.7 none      0     27,
 R11   bbaa136  yorkton_attn  route     +21.6    0       +6.0 none      0     349,888  8 um mesh, ECO from -10.8 ps
 R11   bbaa136  yorkton_attn  sign-off  +9.8     0       +7.1 none      0     349,888  28 checks pass, OPEN on levels
 R11   88c9565  attn_slice    sign-off  +20.6    0       +8.6 none      0     27,679   SIGNOFF PASS, mutants 26 of 30
+R11   8e0dfc0  yorkton_attn  sign-off  +9.8     0       +7.1 none      0     349,888  SIGNOFF PASS, 29 checks
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
