@@ -33,7 +33,7 @@ EQ_CONTROL_yorkton_attn = control_rule: off
 # Scan is compared in functional mode: scan_en and test_mode are held at 0,
 # and scan_out leaves both the reference and a copy of the netlist.
 .SECONDEXPANSION:
-$(BUILD)/%/eq/verdict.txt: $$(NETLIST_$$*) $(BUILD)/%/synth.v $$(RTL_$$*) tools/eqcheck.mk
+$(BUILD)/%/eq/verdict.txt: $$(NETLIST_$$*) $(BUILD)/%/synth.v $$(RTL_$$*) tools/equivalence.mk
 	rm -rf $(BUILD)/$*/eq
 	mkdir -p $(BUILD)/$*/eq/in
 	$(SYNTH) ref --top $* $(EQ_BOXES_$*) $(addprefix --lib ,$(EQ_LIBS_$*)) --ignore-assertions \
