@@ -21,7 +21,7 @@ FORCE:
 .PHONY: FORCE
 
 -include tools/synth.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/scan_shift.mk
 include tools/pnr.mk
