@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.8 }
+
+# Outline at RTL freeze: the placed area of cells, taps and macros at 62% use of the core, with the row margins
+[[goal]]
+figure = "die_area_um2"
+max = 28500

@@ -63,3 +63,8 @@ load_ff = 5.0
 figure = "attention_cycles_w16"
 value = "bench_attention_cycles * bench_lane_width / 16"
 max = 4200
+
+# Outline at RTL freeze: two rows of four slices at 62% use, the spine and the column channels, in a 2.5:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 353500
