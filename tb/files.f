@@ -38,6 +38,7 @@ rtl/top/spine_stage.sv
 rtl/top/yorkton_attn.sv
 sim/fakeram_256x128.sv
 sim/fakeram_256x64.sv
+tb/cells/AO22x2_ASAP7_75t_R.sv
 tb/cells/ICGx1_ASAP7_75t_R.sv
 tb/yorkton_ref_pkg.sv
 tb/yorkton_tb.sv

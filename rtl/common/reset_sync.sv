@@ -9,6 +9,7 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -20,6 +21,20 @@ module reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Bypass multiplexer as one AND-OR cell: rst_n_out = test_mode ? rst_n_in
+  // : stage2. Written as logic, synthesis mapped it to an OR-AND cell with a
+  // consensus term (stage2 | rst_n_in) whose arc from rst_n_in stays timed
+  // with test_mode held at 0. In this cell each input reaches the output
+  // through its own AND term, so holding test_mode at 0 cuts the arc from
+  // rst_n_in, and holding it at 1 cuts the arc from stage2.
+  assign test_mode_n = ~test_mode;
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(test_mode_n),
+    .B2(stage2),
+    .Y (rst_n_out)
+  );
 
 endmodule
