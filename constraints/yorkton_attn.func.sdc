@@ -13,6 +13,14 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] yorkton_attn.sdc]
 
+# Reset assertion
+# The requirement of the shared constraints' reset paragraph: one core period
+# from the port to the synchronizers' clears and to the gates on fill_ready
+# and res_valid, with no clock latency.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
+# Release of rst_n is synchronized, so it needs no hold.
+set_false_path -hold -from [get_ports rst_n]
+
 # Scan ports
 # The ASAP7 scan flop checks its scan input whatever its enable, so scan_in
 # keeps a bound of one core period here. Its value is unused, so it needs no hold.

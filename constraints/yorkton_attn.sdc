@@ -44,12 +44,21 @@ set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks c
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Asynchronous resets
-# rst_n asserts at once at the clears of the reset synchronizers in both
-# domains and at the gates on fill_ready and res_valid, and is released only
-# through those synchronizers. We bound it to one core period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
-# Release of rst_n is synchronized, so it needs no hold.
-set_false_path -hold -from [get_ports rst_n]
+# The reset-assertion requirement, derived once from the interface's reset
+# rules (interface, Resets): rst_n may assert at any time, with no relation
+# to clk, and lasts at least 32 clk cycles; fill_ready and res_valid fall at
+# once. Its assertion acts through the clears of the reset synchronizers,
+# which need no cycle of their own since the reset lasts 32, and through the
+# gates on fill_ready and res_valid, which must act within the cycle in which
+# it arrives. The requirement is therefore one core period from the port,
+# with no clock latency, since the port has no clock. It reaches nothing
+# else in functional operation: each synchronizer's bypass cell has no arc
+# from rst_n while test_mode is held at 0, so the slices and the top's
+# registers take only the synchronizers' outputs, which are timed as
+# register paths inside clk (and at the slice pins by the slice's rst_n
+# budget). In test mode the bypass hands rst_n to every register as a
+# scan-controlled input, timed in the shift mode as the slice's rst_n budget
+# times it. Each mode's constraints apply their part.
 # reg_rst_n does the same for the register side and the gate on reg_ack. The
 # bound on that gate also holds reg_ack's 5,000 ps output delay, so it is one
 # core period more than that.

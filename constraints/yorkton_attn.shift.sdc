@@ -28,3 +28,12 @@ set_input_delay {*}$core_edge -max 5000 $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
 set_input_delay {*}$reg_edge -max 5000 -add_delay $test_inputs
 set_input_delay {*}$reg_edge -min 0 -add_delay $test_inputs
+
+# Reset in test mode
+# test_mode hands rst_n through the synchronizers' bypass to every register,
+# so scan controls it as it controls scan_en. The slice's rst_n budget gives
+# the slice half the period from the mean clock arrival; the top takes the
+# same edge and the other half, with hold timed as at the slice's pin.
+set share_reset 0.50
+set_input_delay {*}$core_edge -max [expr {round($core_period * (1 - $share_reset))}] [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
