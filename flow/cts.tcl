@@ -152,6 +152,101 @@ foreach iterm $sram_clock_pins {
   report_arrival -scene SS [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# Port registers
+# Every port budget counts from the registers' mean clock arrival. A register
+# that takes a data input or drives a data output and sits early on its leaf
+# loses that difference from its budget, so where the level sets a window it
+# gets clock buffers of its own until it lies within it. Later ones are left,
+# since a buffer cannot make an edge earlier.
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene SS -digits 4 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text match early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_clock_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "no register clock arrival on clk"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc port_register_clock_pins {} {
+  set pins [dict create]
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk reg_clk rst_n reg_rst_n scan_en test_mode}
+        || [string match scan_in* [get_full_name $port]]} {
+      continue
+    }
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+      set pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK]
+      if {$pin ne ""} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[string match scan_out* [get_full_name $port]]} {
+      continue
+    }
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 5000 -endpoint_path_count 5000] {
+      set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+      if {$cell eq ""} {
+        continue
+      }
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$pin ne ""} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return $pins
+}
+
+if {[info exists port_clock_window]} {
+  set mean_arrival [mean_clock_arrival]
+  set port_clock_pins [port_register_clock_pins]
+  set port_offsets {}
+  set port_buffers 0
+  dict for {name pin} $port_clock_pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set before [expr {$arrival - $mean_arrival}]
+    for {set count 0} {$count < $port_clock_buffers_max && $arrival < $mean_arrival - $port_clock_window} {incr count} {
+      insert_buffer -buffer_cell $port_clock_buffer -load_pins $pin \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+      incr port_buffers
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin]
+    }
+    lappend port_offsets [list $before [expr {$arrival - $mean_arrival}] $name]
+  }
+  set port_offsets [lsort -real -index 0 $port_offsets]
+  puts [format "port registers %d, mean clock arrival %.1f ps, clock buffers added %d" \
+    [llength $port_offsets] $mean_arrival $port_buffers]
+  foreach offset [list {*}[lrange $port_offsets 0 4] {*}[lrange $port_offsets end-4 end]] {
+    lassign $offset before after name
+    puts [format "port register %-60s %+7.1f ps, now %+7.1f ps" $name $before $after]
+  }
+  if {$port_buffers > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # Repair
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [$block getInsts]]

@@ -34,50 +34,6 @@ proc net_signatures {block} {
   return $signatures
 }
 
-# Clock delay at port registers
-# An input port's budget assumes the mean arrival of the tree, so a
-# capturing register that sits early on its leaf loses that difference.
-# Where such a register still misses after repair, it gets a clock buffer
-# of its own, and a second if needed, as long as the paths that it
-# launches keep twice the setup margin.
-set port_clock_buffer BUFx2_ASAP7_75t_R
-
-proc launch_slack {inst} {
-  set worst 1e6
-  foreach path [find_timing_paths -from $inst -path_delay max -group_path_count 1 -sort_by_slack] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
-# Path slacks come in the constraints' unit, ps.
-proc delay_port_registers {} {
-  set budget [expr {2.0 * $::setup_margin}]
-  foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0 -sort_by_slack] {
-    set start [get_property $path startpoint]
-    if {[get_ports -quiet [get_full_name $start]] eq ""} {
-      continue
-    }
-    set inst [get_cells -of_objects [get_property $path endpoint]]
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {$clock_pin eq ""} {
-      continue
-    }
-    for {set count 1} {$count <= 2} {incr count} {
-      if {[launch_slack $inst] < $budget} {
-        break
-      }
-      set buffer [insert_buffer -buffer_cell $::port_clock_buffer -load_pins $clock_pin \
-        -buffer_name port_clock_delay -net_name port_clock_delay]
-      set slack [get_property [lindex [find_timing_paths -to [get_property $path endpoint] -path_delay max] 0] slack]
-      puts [format "clock buffer %d for %s: setup %.1f ps" $count [get_full_name $inst] $slack]
-      if {$slack >= $::setup_margin} {
-        break
-      }
-    }
-  }
-}
-
 # Repair
 # Only a level that misses on its extracted wires is changed. Repair then
 # runs on those wires, and every net whose pins were added, moved or resized
@@ -96,8 +52,6 @@ if {$eco_setup < 0 || $eco_hold < 0} {
   set cells_before [llength [$block getInsts]]
   set before [net_signatures $block]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  delay_port_registers
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

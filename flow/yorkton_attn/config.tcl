@@ -138,6 +138,11 @@ set setup_margin 20
 # delay that their timing views give.
 set cts_args {-max_skew 30}
 set hold_margin 5
+# Port registers more than 15 ps ahead of the mean clock arrival get up to
+# five clock buffers of their own (about 30 ps each at SS).
+set port_clock_window 15.0
+set port_clock_buffer BUFx2_ASAP7_75t_R
+set port_clock_buffers_max 5
 
 # Fill
 set fill_masters {}
