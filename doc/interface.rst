@@ -254,6 +254,15 @@ needs no control beyond ``lane_val_valid`` and ``lane_beat``: the lane's
 eight-step queue carries each key step's markers to its value step, and the
 step after a job's last value step is its normalization step.
 
+A job's query reaches the lane as two beats on the fill port (``fill_qwe``
+with ``fill_beat[0]`` at 0 for the low half and at 1 for the high half), which
+load a second query register. The lane copies that register when the job's
+first key beat arrives, and reads the high half directly in that cycle. Both
+halves must therefore reach the slice at least one cycle before the job's
+first key beat (``lane_key_valid`` with ``lane_job_first`` and ``lane_beat``
+at 0), and neither may come before the previous job's first key beat. A half
+that arrives in the cycle of the first key beat comes too late for its job.
+
 ``tol_score``, ``tol_out``, ``inj_field`` and ``inj_bit`` are held by the top
 from the issue of a job's first key step until the issue of the next job's
 first key step, which is at least 129 steps later.
