@@ -221,6 +221,13 @@ foreach line $lines {
 }
 close $summary
 
+# Worst paths of each class
+# The report is a record beside the verdict, written by the sessions that ask
+# for it.
+if {[info exists ::env(PATH_REPORT)] && $::env(PATH_REPORT) ne ""} {
+  source [file join $scripts_dir worst_paths.tcl]
+}
+
 # Bank paths
 # The functional sessions also trace the bank access pipeline and time it.
 if {[info exists ::env(BANK_PATHS)] && $::env(BANK_PATHS) ne ""} {
