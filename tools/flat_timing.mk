@@ -9,7 +9,7 @@ FLAT_MODES := func shift
 # Committed inputs go by their content stamps where the Makefile defines them.
 flat_sources = $(if $(value stamp),$(call stamp,$(1)),$(1))
 FLAT_INPUTS = $(BUILD)/yorkton_attn/routed.spef $(BUILD)/attn_slice/routed.spef \
-  $(call flat_sources,scripts/flat_timing.tcl constraints/yorkton_attn.sdc constraints/common.sdc \
+  $(call flat_sources,scripts/flat_timing.tcl scripts/worst_paths.tcl constraints/yorkton_attn.sdc constraints/common.sdc \
   flow/unit_plan.tcl flow/yorkton_attn/config.tcl flow/attn_slice/config.tcl signoff/pending)
 
 # Extracted parasitics of each routed level
@@ -33,24 +33,37 @@ define flat_keep
 	  mv $$result.part $$result; done
 endef
 
+# $(call flat_keep_paths,REPORT,LOG NAME): keeps a whole path report
+# The report's last line counts its tables, so a session that stops inside it
+# fails the rule as well.
+define flat_keep_paths
+	grep -q "^tables written " $(1).part || { tail -n 5 $(FLAT_DIR)/logs/$(2).log; exit 1; }
+	mv $(1).part $(1)
+endef
+
 # Fails on a result without a pass, or with a failure
 flat_verdict = status=0; for result in $(1); do \
   grep -Eq "^(PASS|OPEN) " $$result && ! grep -q "^FAIL " $$result || { cat $$result; status=1; }; done; exit $$status
 
 # The functional sessions also trace and time the bank access pipeline. A
 # session keeps its results whatever their verdict, so that the bank paths
-# stand apart from the flat timing's own verdict.
-$(FLAT_DIR)/func_%.txt $(FLAT_DIR)/bank_paths_%.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkton_attn.func.sdc scripts/bank_paths.tcl)
+# and the path report stand apart from the flat timing's own verdict.
+$(FLAT_DIR)/func_%.txt $(FLAT_DIR)/bank_paths_%.txt $(FLAT_DIR)/paths_func_%.txt: $(FLAT_INPUTS) \
+  $(call flat_sources,constraints/yorkton_attn.func.sdc scripts/bank_paths.tcl)
 	mkdir -p $(FLAT_DIR)/logs
-	rm -f $(FLAT_DIR)/func_$*.txt.part $(FLAT_DIR)/bank_paths_$*.txt.part
-	$(call flat_session,func,$*,constraints/yorkton_attn.func.sdc,$(FLAT_DIR)/func_$*.txt.part,func_$*,BANK_PATHS=$(FLAT_DIR)/bank_paths_$*.txt.part) || true
+	rm -f $(FLAT_DIR)/func_$*.txt.part $(FLAT_DIR)/bank_paths_$*.txt.part $(FLAT_DIR)/paths_func_$*.txt.part
+	$(call flat_session,func,$*,constraints/yorkton_attn.func.sdc,$(FLAT_DIR)/func_$*.txt.part,func_$*,\
+	  BANK_PATHS=$(FLAT_DIR)/bank_paths_$*.txt.part PATH_REPORT=$(FLAT_DIR)/paths_func_$*.txt.part) || true
+	$(call flat_keep_paths,$(FLAT_DIR)/paths_func_$*.txt,func_$*)
 	$(call flat_keep,$(FLAT_DIR)/func_$*.txt $(FLAT_DIR)/bank_paths_$*.txt,func_$*)
 
-$(FLAT_DIR)/shift_%.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkton_attn.shift.sdc)
+$(FLAT_DIR)/shift_%.txt $(FLAT_DIR)/paths_shift_%.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/yorkton_attn.shift.sdc)
 	mkdir -p $(FLAT_DIR)/logs
-	rm -f $@.part
-	$(call flat_session,shift,$*,constraints/yorkton_attn.shift.sdc,$@.part,shift_$*) || true
-	$(call flat_keep,$@,shift_$*)
+	rm -f $(FLAT_DIR)/shift_$*.txt.part $(FLAT_DIR)/paths_shift_$*.txt.part
+	$(call flat_session,shift,$*,constraints/yorkton_attn.shift.sdc,$(FLAT_DIR)/shift_$*.txt.part,shift_$*,\
+	  PATH_REPORT=$(FLAT_DIR)/paths_shift_$*.txt.part) || true
+	$(call flat_keep_paths,$(FLAT_DIR)/paths_shift_$*.txt,shift_$*)
+	$(call flat_keep,$(FLAT_DIR)/shift_$*.txt,shift_$*)
 
 $(FLAT_DIR)/bank_paths.txt: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/bank_paths_$(corner).txt)
 	cat $^ > $@
@@ -89,9 +102,12 @@ $(FLAT_DIR)/fails_depth.txt: $(FLAT_INPUTS) $(call flat_sources,constraints/york
 	grep "^FAIL yorkton_attn.bank_paths.SS: pipeline depth" $@.part
 	mv $@.part $@
 
-# all four sessions, functional and shift at SS and FF
-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
-	@$(call flat_verdict,$^)
+FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+FLAT_PATH_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/paths_$(mode)_$(corner).txt))
+
+# all four sessions, functional and shift at SS and FF, with their path reports
+flat-timing: $(FLAT_SUMMARIES) $(FLAT_PATH_REPORTS)
+	@$(call flat_verdict,$(FLAT_SUMMARIES))
 
 # the bank path tables of the functional sessions
 bank-paths: $(FLAT_DIR)/bank_paths.txt
