@@ -12,13 +12,18 @@ SHIFT_SDC_yorkton_attn ?= constraints/yorkton_attn.shift.sdc
 # A stage is redone when the content of a committed input changes, not its
 # date. Each input has a checksum file that is rewritten only when the sum
 # differs, and the stages depend on those files.
+# The sums are refreshed once, as make reads this file, rather than by a
+# forced rule: make can take a forced prerequisite as changed even when its
+# file stays as it was, and then redid synthesis and layout in a second make
+# run on an unchanged checkout.
 STAMPS := $(BUILD)/stamps
+STAMPED := $(shell find $(wildcard constraints designs flow formal rtl scripts signoff sim tb tests tools) -type f)
+stamp_status := $(shell for file in $(STAMPED); do sum=$(STAMPS)/$$file.sum; mkdir -p $$(dirname $$sum); \
+  md5sum $$file | cmp -s - $$sum 2> /dev/null || md5sum $$file > $$sum || echo failed; done)
+ifneq ($(stamp_status),)
+$(error content stamps could not be written under $(STAMPS))
+endif
 stamp = $(patsubst %,$(STAMPS)/%.sum,$(1))
-$(STAMPS)/%.sum: FORCE
-	@mkdir -p $(@D)
-	@md5sum $* | cmp -s - $@ 2> /dev/null || md5sum $* > $@
-FORCE:
-.PHONY: FORCE
 
 -include tools/synth.mk
 -include tools/equivalence.mk
