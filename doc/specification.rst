@@ -433,6 +433,47 @@ their domain so that they fall at once.
 
 What each reset does, and its minimum length, is in the interface document.
 
+Timing constraints
+------------------
+
+Both levels are timed in two modes: ``func`` at the core period of 952 ps,
+with ``scan_en`` and ``test_mode`` held at 0 by case analysis, and ``shift``,
+with both clocks at 10 ns. Every port budget counts from the registers' mean
+clock arrival, and a path that crosses the slice boundary gets the slice's
+share of the period at the slice and the rest at the top. Paths inside one
+clock are timed as single-cycle paths. We use an exception only where a path
+has no single-cycle meaning, and the table lists every one.
+
+=============================== ======= ============================================= ==============================================
+exception                       mode    paths                                         reason
+=============================== ======= ============================================= ==============================================
+``rst_n``: 952 ps, no clock     func    the clears of the ten reset synchronizers      the reset is asynchronous, lasts at least 32
+latency, no hold                        that take ``rst_n``, and the gates on          cycles and must close the streams in the cycle
+                                        ``fill_ready`` and ``res_valid``               in which it arrives; its release is
+                                                                                       synchronized
+``reg_rst_n``: 5,952 ps, no     both    the clears of its two synchronizers and the   as for ``rst_n``; the bound also holds
+clock latency, no hold                  gate on ``reg_ack``                           ``reg_ack``'s 5,000 ps output delay
+``clk`` to ``reg_clk`` and      both    the register handshake (request,              the data stays still until the far side
+back: one core period, no               acknowledge, address, write and read data)    answers, so only its settling is bounded;
+clock latency, no hold                  and the interrupt level                       the level signals pass two-stage
+                                                                                      synchronizers
+``scan_in``: one period, no     func    each chain's first scan input                 the scan flop checks its scan input whatever
+hold                                                                                  its enable; functional operation never uses it
+``scan_out``: one period, no    func    each chain's last register                    nothing captures ``scan_out`` in functional
+hold                                                                                  operation
+false through the slices'       func    a slice chain's end to the next slice or to a  only scan shift uses these links, and it times
+``scan_out`` pins (top)                 top register's scan input                     them at its own period; with ``scan_en`` at 0
+                                                                                      no register selects them, and the equivalence
+                                                                                      check at ``scan_en`` 0 covers the netlist
+=============================== ======= ============================================= ==============================================
+
+In test mode the synchronizers' bypass hands ``rst_n`` to every register, so
+the ``shift`` mode times ``rst_n`` as a scan-controlled input with an input
+delay of half the period, the same share that the slice's ``rst_n`` budget
+gives the slice. In ``func`` mode the bypass cell has no arc from ``rst_n``,
+and the slices take their reset from a synchronizer register in the top,
+which is an ordinary path inside ``clk``.
+
 Test
 ----
 
