@@ -308,6 +308,7 @@ module attn_slice_tb;
       int index;
       bit last;
       bit ours;
+      logic [255:0] data;
       group = job_first_group[job] + position / 128;
       index = (16 * job_slot[job] + position / 8) % 128;
       last = position == length - 1;
@@ -328,16 +329,26 @@ module attn_slice_tb;
           for (int bank = 0; bank < 8; bank++)
             while (cycle < bank_close_cycle[bank] + CLOSE_SPACING)
               fill_idle(1);
-        fill_cycle(ours, beat, index, ours ? random_beat() : '0);
+        // Drawn in a statement of its own: Verilator evaluates a function call
+        // in an unselected arm of ?: in the argument of a task that waits, so
+        // random_beat() there drew numbers in every cycle under one simulator
+        // and only in this bank's under another.
+        data = '0;
+        if (ours)
+          data = random_beat();
+        fill_cycle(ours, beat, index, data);
         if (beat == 3 && position % 128 / 8 == 15)
           bank_close_cycle[position % 8] = cycle;
         if (position == cut_position && beat == 2)
           return;
       end
 
+      // Nonblocking, as compute_group below: the two threads wake at the
+      // same falling edges, so the other one sees the change from the next
+      // edge on in any simulator's process order.
       if (last || position % 128 == 127) begin
-        group_ready[group] = cycle + FILL_MARGIN;
-        group_filled[group] = 1;
+        group_ready[group] <= cycle + FILL_MARGIN;
+        group_filled[group] <= 1;
       end
     end
 
@@ -433,11 +444,11 @@ module attn_slice_tb;
         if (ready) begin
           if (step == 0)
             jobs_started++;
-          compute_group = group;
+          compute_group <= group;
           key = '{valid: 1, index: (16 * job_slot[job] + step / 8) % 128, job: job};
           step++;
           if (step % 128 == 0)
-            compute_group = group + 1;
+            compute_group <= group + 1;
           if (step == 128 * job_groups[job]) begin
             job++;
             step = 0;
@@ -490,7 +501,10 @@ module attn_slice_tb;
 
   task automatic set_injection();
     inj_field = 2'(rng_below(3));
-    inj_bit = inj_field == 2'd2 ? 7'(rng_below(32)) : 7'(rng_below(128));
+    if (inj_field == 2'd2)
+      inj_bit = 7'(rng_below(32));
+    else
+      inj_bit = 7'(rng_below(128));
   endtask
 
   // Read pipeline model
@@ -699,6 +713,9 @@ module attn_slice_tb;
       "bank": test_bank();
       default: fail({"unknown test ", test_name});
     endcase
+    // The read-data checks run at the falling edge at which the test ends, so
+    // end half a cycle later, once they have run in any process order
+    @(posedge clk);
     finish_run();
   end
 
