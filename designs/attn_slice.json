@@ -40,6 +40,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
+      "+test=handover",
       "+test=replay"
     ],
     "timescale": "1ns/1ps"

@@ -86,6 +86,7 @@ module yorkton_tb;
   bit fill_moving = 0;
   int fill_gap_percent = 0;
   longint fill_beats_accepted = 0;
+  longint fill_limit = -1;  // no beat is offered once this many were accepted
 
   beat_t expected_queue [$];
   int res_mode = READY_ALWAYS;
@@ -239,7 +240,9 @@ module yorkton_tb;
 
       // Fill
       if (!fill_valid || moved) begin
-        if (fill_queue.size() > 0 && !fill_hold && rng_below(100) >= fill_gap_percent) begin
+        if (fill_queue.size() > 0 && !fill_hold &&
+            (fill_limit < 0 || fill_beats_accepted < fill_limit) &&
+            rng_below(100) >= fill_gap_percent) begin
           fill_valid = 1'b1;
           fill_data = fill_queue[0];
         end else begin
@@ -1267,6 +1270,73 @@ module yorkton_tb;
     reg_write(ADDR_TOL_OUT, 0);
   endtask
 
+  // Jobs handed over back to back with other tolerances, and rst_n between the
+  // two value beats of a position
+  task automatic test_handover();
+    int lanes, entry, cut, len;
+    longint first_beat, limit;
+    logic [31:0] inj_ctrl;
+
+    // A one-group job whose last score and output checks come just before
+    // the next job's settings reach the lanes. Its output tolerance lies
+    // above the drift of any one step (at most 2 * 64 + 2 units) and below
+    // that of the whole group in most lanes, and a key flip in its last row
+    // leaves a score difference above its score tolerance of 0. The job
+    // queued behind it has two groups, so its first key step follows the
+    // normalization step at once, and tolerances that flag nothing.
+    clear_flags();
+    res_mode = READY_ALWAYS;
+    fill_gap_percent = 0;
+    inj_ctrl = {20'd0, 7'(8 * 3 + 1), 2'(2), 2'(FIELD_KEY), 1'b1};
+    run_job(128, STYLE_MODERATE, 0, 300, inj_ctrl, 8 * 15 + 6);
+    lanes = 0;
+    for (int h = 0; h < HEADS; h++)
+      lanes += ref_out_flags[8 * h] && ref_score_flags[h] == 64'd1 << (8 * 6);
+    if (lanes < 4)
+      fail($sformatf("handover: the first job flags both checks in %0d lanes only", lanes));
+    run_job(256, STYLE_MODERATE, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    wait_idle();
+    check_flags("tolerances handed over");
+    reg_expect(ADDR_JOBS_DONE, 2, "tolerances handed over");
+
+    // A fill cut by rst_n between the two value beats of one of bank 0's
+    // positions (not its first since the reset, whose words the write buffers
+    // pass on at once), after a pause in which the words of the first value
+    // beat reach the macros. The entry held other words before, from a job
+    // ahead of the reset, and the next job is shorter, so it reads the entry
+    // past its length, in the same slot.
+    pulse_core_reset();
+    run_job(128, STYLE_WIDE);
+    wait_idle();
+    pulse_core_reset();
+    entry = rng_range(1, 14);
+    cut = 8 * entry;
+    first_beat = fill_beats_accepted;
+    limit = first_beat + 16 + 4 * cut + 3;
+    fill_limit = limit;
+    run_job(128, STYLE_MODERATE);
+    for (int waited = 0; fill_beats_accepted < limit; waited++) begin
+      @(negedge clk);
+      if (waited > STALL_TIMEOUT) begin
+        fail("handover: the fill stream stopped before the cut");
+        finish_run();
+      end
+    end
+    wait_cycles(rng_range(24, 39));
+    if (fill_beats_accepted != limit || fill_valid !== 1'b0)
+      fail($sformatf("handover: %0d beats accepted before the cut, expected %0d",
+                     fill_beats_accepted - first_beat, limit - first_beat));
+    pulse_core_reset();
+    fill_limit = -1;
+    len = rng_range(1, cut);
+    run_job(len, STYLE_MODERATE);
+    wait_idle();
+    check_flags("job after a cut fill");
+    reg_expect(ADDR_JOBS_DONE, 1, "job after a cut fill");
+    $display("handover: %0d of 8 lanes flag the first job, cut at position %0d, then %0d positions",
+             lanes, cut, len);
+  endtask
+
   // Replay of the reference model's case files
   task automatic replay_case(string case_name);
     int jobs, beat_base, len, mismatches;
@@ -1369,6 +1439,7 @@ module yorkton_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
+      "handover": test_handover();
       "replay": test_replay();
       default: fail({"unknown test ", test_name});
     endcase
