@@ -131,11 +131,9 @@ module mutant_28 (
   always @(posedge clk) begin
     assert (gold_take_step == mutant_take_step);
     if (gold_take_step) begin
-      assert (gold_head_pos_valid == mutant_head_pos_valid);
-      assert (gold_head_job_first == mutant_head_job_first);
-      assert (gold_head_job_last == mutant_head_job_last);
-      assert (gold_head_group_last == mutant_head_group_last);
-      assert (gold_head_group == mutant_head_group);
+      assert ({gold_head_pos_valid, gold_head_job_first, gold_head_job_last, gold_head_group_last, gold_head_group}
+              == {mutant_head_pos_valid, mutant_head_job_first, mutant_head_job_last, mutant_head_group_last,
+                  mutant_head_group});
     end
   end
 
