@@ -1,8 +1,8 @@
 // Slice inputs as the top may drive them, from free choices at each rising edge.
-// Time runs in slots of 16 cycles. A slot holds a key step, whose four beats come
-// at cycles 0, 4, 8 and 12 with the same control fields, or nothing, and the value
-// stream repeats the key slots eight slots later. The content of a slot is chosen
-// seven cycles before its first beat reaches the ports, which is when the issue
+// Time runs in steps of 16 cycles, each holding a key step or nothing. A key step
+// has four beats, at cycles 0, 4, 8 and 12, with the same control fields, and the
+// value stream repeats the key stream eight steps later. A step is chosen seven
+// cycles before its first beat reaches the ports, which is when the issue
 // register in the top takes it and when the per-job settings may change.
 `default_nettype none
 module slice_env (
@@ -63,7 +63,7 @@ module slice_env (
     res_pull <= res_pull_choice;
   end
 
-  // slot timing at the ports
+  // step timing at the ports
   logic [3:0] phase;
   logic       choose;
   logic       slot_end;
@@ -90,7 +90,7 @@ module slice_env (
 
   assign chosen_first = key_choice && marker_choice[5];
 
-  // A job's first step has entry 0 and follows an empty slot (the normalization
+  // A job's first step has entry 0 and follows an empty step (the normalization
   // step or idle), and after a reset the first key step is a job's first.
   // With DROP_NORM_SLOT a job may start right after a key step.
 `ifdef DROP_NORM_SLOT
@@ -121,7 +121,7 @@ module slice_env (
     end
   end
 
-  // value stream, the key slots eight slots later
+  // value stream, the key stream eight steps later
   // With KEEP_FLIGHT a reset keeps the steps in flight, which the top never does.
   logic [7:0] value_line;
 
