@@ -147,6 +147,7 @@ $(BUILD)/%/routed.png: $(BUILD)/%/routed.odb $(call stamp,flow/picture.tcl)
 # allows, so .ci/run calls it with -j.
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 CI := $(BUILD)/ci
 
 ci: ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top ci-equivalence ci-slack ci-scan control-x
@@ -189,12 +190,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 signoff: signoff-slice signoff-top own-checks
 
 signoff-slice: all
-	$(SIGNOFF) run signoff/attn_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/attn_slice
+	$(SIGNOFF) run signoff/attn_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_slice
 
 signoff-top: all signoff-slice
-	$(SIGNOFF) run signoff/yorkton_attn.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/yorkton_attn
+	$(SIGNOFF) run signoff/yorkton_attn.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/yorkton_attn
 
-own-checks: all ci-slack ci-scan control-x flat-timing bank-paths flat-timing-fails
+own-checks: all ci-slack ci-scan control-x flat-timing bank-paths flat-timing-fails mutant-proofs
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
