@@ -8,12 +8,13 @@ interface*; this page covers what the cluster has to provide and what it gets.
 Hand-off views
 --------------
 
-``make`` builds, from the committed sources, the top's synthesized and placed
-netlists (``build/yorkton_attn/synth.v``, ``placed.v``), the placed database
-and DEF, and the slice's abstract (``build/attn_slice/attn_slice.lef`` and a
-timing view for the SS and FF corners). The routed database, the GDS, the
-extracted SPEF and the final SDC views come with the routing stage, which is
-not built yet; the README's status table says what is open.
+``make`` builds, from the committed sources, each level's synthesized,
+placed and routed netlists (``build/LEVEL/synth.v``, ``placed.v``,
+``routed.v``), the routed DEF (``final.def``) and GDS (``final.gds``), and the
+slice's abstract (``build/attn_slice/attn_slice.lef`` and a timing view for
+each of the SS, TT and FF corners). ``make flat-timing`` adds each level's
+extracted SPEF. The README's status table says what is signed off and what
+is open.
 
 The constraints for each level and mode are ``constraints/LEVEL.MODE.sdc``
 (``func`` and ``shift``), in ps and fF. They count the port budgets from the
