@@ -30,6 +30,14 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# rst_n in shift mode: test_mode hands it through the reset bypass to every
+# register, so it is a scan-controlled input there, on the same budget as
+# scan_en and test_mode
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
