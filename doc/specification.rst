@@ -467,6 +467,16 @@ false through the slices'       func    a slice chain's end to the next slice or
                                                                                       check at ``scan_en`` 0 covers the netlist
 =============================== ======= ============================================= ==============================================
 
+The top's sign-off counts 41,356 of its 102,576 timed endpoints under an
+exception (R12), and the slice's 32 of 76,593. Most of the top's are the
+shift mode's test controls: ``scan_en`` and ``test_mode`` carry an input
+delay on each clock, and their paths into the ``clk`` registers from the
+``reg_clk``-relative delay fall under the bound between the clocks. That
+bound of one shift period is no tighter than the input delay on ``clk``,
+which times the same paths as well, so nothing is left untimed. The
+functional mode contributes the few hundred endpoints of the resets, the
+register handshake and the scan ports.
+
 In test mode the synchronizers' bypass hands ``rst_n`` to every register, so
 the ``shift`` mode times ``rst_n`` as a scan-controlled input with an input
 delay of half the period, the same share that the slice's ``rst_n`` budget
@@ -608,4 +618,7 @@ reset synchronizer of its own in place of a three-stage pipeline without
 reset, because the gate-level simulations of sign-off start from random
 power-up state and the slices ran on it for three cycles (run record R08). A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in the run records with that
-reason.
+reason. One has been made since (commit 230f7b8): the reset synchronizer's
+test-mode bypass is an instantiated AND-OR cell, because flat timing
+showed the raw reset's arc through the mapped OR-AND cell, which case
+analysis could not cut (run records R11 and R12).

@@ -5,8 +5,8 @@ Each row is one flow run at full size. Slack is setup at the SS corner in
 ps; hold, overflow and DRC are given once the flow reaches the stage that
 measures them. Area is the core area of the level in um2. The record of each
 run that decided something is beside this file. ``signoff.csv`` holds the
-main figures of the last recorded sign-off run of each level (the slice's
-from R09, unchanged in R10 and R11; the top's from R11), written
+main figures of the last recorded sign-off run of each level (both from
+R12, runs s11 and s12), written
 by the sign-off command with ``--record``; later runs are compared with it.
 
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================
@@ -33,4 +33,8 @@ R11   bbaa136  yorkton_attn  route     +21.6    0       +6.0 none      0     349
 R11   bbaa136  yorkton_attn  sign-off  +9.8     0       +7.1 none      0     349,888  28 checks pass, OPEN on levels
 R11   88c9565  attn_slice    sign-off  +20.6    0       +8.6 none      0     27,679   SIGNOFF PASS, mutants 26 of 30
 R11   8e0dfc0  yorkton_attn  sign-off  +9.8     0       +7.1 none      0     349,888  SIGNOFF PASS, 29 checks
+R12   26beeef  attn_slice    route     +14.0    0       +8.7 none      0     27,679   unchanged layout, rebuilt clean
+R12   26beeef  yorkton_attn  route     +17.6    0       +6.0 none      0     349,888  bypass as AO22, met before the ECO
+R12   26beeef  attn_slice    sign-off  +20.6    0       +8.6 none      0     27,679   SIGNOFF PASS, 27 checks (s11)
+R12   26beeef  yorkton_attn  sign-off  +0.5     0       +6.9 none      0     349,888  FAIL on one sdc item, 28 pass (s12)
 ===== ======== ============= ========= ======== ======= ==== ========= ===== ======== ======================================

@@ -17,16 +17,16 @@ attn_slice,wire_length_um,420015
 yorkton_attn,attention_cycles_w16,4100
 yorkton_attn,bench_attention_cycles,16400
 yorkton_attn,bench_lane_width,4
-yorkton_attn,cell_area_um2,14542.5
+yorkton_attn,cell_area_um2,13762.2
 yorkton_attn,core_area_um2,349888
 yorkton_attn,die_area_um2,352723
-yorkton_attn,excepted_endpoints,49622
+yorkton_attn,excepted_endpoints,41356
 yorkton_attn,exceptions,15
-yorkton_attn,hold_slack_ns,0.007052
+yorkton_attn,hold_slack_ns,0.006865
 yorkton_attn,max_delays_ns,31.904
 yorkton_attn,period_ns,0.952
-yorkton_attn,power_mw,415.654
-yorkton_attn,setup_slack_ns,0.009783
-yorkton_attn,synth_cells,45069
-yorkton_attn,timed_endpoints,102575
-yorkton_attn,wire_length_um,2.43419e+06
+yorkton_attn,power_mw,415.153
+yorkton_attn,setup_slack_ns,0.000459
+yorkton_attn,synth_cells,45040
+yorkton_attn,timed_endpoints,102576
+yorkton_attn,wire_length_um,2.36737e+06
