@@ -1,5 +1,5 @@
 R12: flat timing closed, port registers aimed in the clock tree stage, one sign-off run of both levels
-=====================================================================================================
+======================================================================================================
 
 R11 left the design with both levels passing sign-off on their own and flat
 timing missing by 8.6 ps on ``rst_n``. This run fixed that miss at its two
