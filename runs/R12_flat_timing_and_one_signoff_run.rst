@@ -249,7 +249,10 @@ project's own checks 15::
 The shift mode's new input delay on ``rst_n`` had no budget in the top's
 sign-off configuration. Commit ddb85fc gives it the 5 ns of ``scan_en`` and
 ``test_mode``, and ``signoff run signoff/yorkton_attn.toml --only sdc -j
-14`` on the same build (run s13) had not finished when this record was written, so the fix is not yet seen to pass.
+14`` on the same build (run s13, 45 minutes) passed::
+
+  PASS  sdc          21 of 21 items passed, 2715 s
+  SIGNOFF PARTIAL yorkton_attn (not signed off): 1 passed
 
 The project's own checks in the same make run all passed: the routed slack
 gate, the scan shift simulation of every chain at both levels with its
@@ -282,7 +285,7 @@ Not run
 
 * A whole sign-off run of both levels at one commit with SIGNOFF PASS at
   the top: s12 failed on the missing budget, and after the fix only the
-  ``sdc`` check was run again.
+  ``sdc`` check was run again (s13, PASS).
 * The margins of R11 (+9.8 ps setup, +7.1 ps hold at the top) were not
   kept; the cause and the fix that remains are above, and both stand in
   ``signoff/pending``.
