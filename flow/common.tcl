@@ -127,6 +127,19 @@ proc read_mode_constraints {} {
   apply_wire_values
 }
 
+# The port budgets count from the register that lies nearest the mean clock
+# arrival when the constraints are read. Read before a stage has its
+# parasitics, the latencies leave out the tree's wires (the routed top: a
+# mean of 406 ps at SS without them, 695 ps with them), and the register so
+# chosen lay 30 ps ahead of the mean once the wires were counted, which the
+# flow took as slack on every port path and sign-off did not (run R12). A
+# stage therefore reads its constraints again once its parasitics are there,
+# and makes the parasitics again for the port loads that they set.
+proc read_constraints_again {parasitics} {
+  read_mode_constraints
+  {*}$parasitics
+}
+
 proc read_constraints {} {
   read_sdc [require_file $::env(SDC_FILE)]
   apply_wire_values

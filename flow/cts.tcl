@@ -148,6 +148,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
+read_constraints_again {estimate_parasitics -placement}
 foreach iterm $sram_clock_pins {
   report_arrival -scene SS [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
@@ -244,6 +245,7 @@ if {[info exists port_clock_window]} {
   if {$port_buffers > 0} {
     detailed_placement
     estimate_parasitics -placement
+    read_constraints_again {estimate_parasitics -placement}
   }
 }
 
@@ -256,6 +258,7 @@ set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 detailed_placement
 check_placement
 estimate_parasitics -placement
+read_constraints_again {estimate_parasitics -placement}
 
 save_stage cts
 write_verilog $build_dir/cts.v

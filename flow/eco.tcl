@@ -35,10 +35,12 @@ proc net_signatures {block} {
 }
 
 # Repair
-# Only a level that misses on its extracted wires is changed. Repair then
-# runs on those wires, and every net whose pins were added, moved or resized
-# loses its wires and is routed again.
+# Only a level that misses on its extracted wires, or whose hold falls below
+# the floor that it sets, is changed. Repair then runs on those wires, and
+# every net whose pins were added, moved or resized loses its wires and is
+# routed again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints_again [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing]
 set eco_setup [worst_slack max]
 set eco_hold [worst_slack min]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [expr {1e12 * $eco_setup}] [expr {1e12 * $eco_hold}]]
@@ -47,13 +49,16 @@ set eco_nets 0
 set detailed_summary [open [require_file $build_dir/detailed_summary.txt]]
 regexp {route violations\s+(\d+)} [read $detailed_summary] match route_violations
 close $detailed_summary
-if {$eco_setup < 0 || $eco_hold < 0} {
+if {![info exists eco_hold_floor]} {
+  set eco_hold_floor 0.0
+}
+if {$eco_setup < 0 || 1e12 * $eco_hold < $eco_hold_floor} {
   remove_fillers
   set cells_before [llength [$block getInsts]]
   set before [net_signatures $block]
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin [expr {$eco_hold_floor > 0 ? $eco_hold_floor : $hold_margin}]
   detailed_placement
   set after [net_signatures $block]
   dict for {name pins} $after {
@@ -82,6 +87,7 @@ write_verilog -remove_cells $fill_masters $build_dir/routed.v
 # Extraction comes after the database is written, since it drops the
 # router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints_again [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing]
 
 with_output_to_variable wire_report {report_wire_length -summary -detailed_route}
 set wire_length 0.0

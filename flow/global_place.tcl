@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # A region holds the registers of a unit near the pins that it serves, where
 # the port budget leaves too little for a wire across the die.
 if {[info exists placement_regions]} {
-  foreach {name box pattern} $placement_regions {
+  foreach {name box patterns} $placement_regions {
     lassign $box x1 y1 x2 y2
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -19,9 +19,12 @@ if {[info exists placement_regions]} {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          incr members
+          break
+        }
       }
     }
     if {$members == 0} {

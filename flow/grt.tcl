@@ -18,6 +18,7 @@ if {[catch {global_route -congestion_report_file $congestion_report} message]} {
 
 # Repair on the routes
 estimate_parasitics -global_routing
+read_constraints_again {estimate_parasitics -global_routing}
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -25,6 +26,7 @@ detailed_placement
 global_route -end_incremental
 check_placement
 estimate_parasitics -global_routing
+read_constraints_again {estimate_parasitics -global_routing}
 
 save_stage grt
 

@@ -108,6 +108,12 @@ set sram_clock_buffer BUFx6f_ASAP7_75t_R
 set cts_args {-max_skew 30}
 set hold_margin 10
 
+# Timing ECO
+# Routing can take some of that hold back, as it took 7 ps at an SRAM's data
+# input in one build, so the routed slice is repaired again where its hold
+# falls below 8 ps.
+set eco_hold_floor 8
+
 # Fill
 # Each flavour's cells need fill of the same implant beside them.
 set fill_masters {}

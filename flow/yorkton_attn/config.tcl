@@ -126,8 +126,14 @@ set place_density 0.70
 # 400 ps to spare once the tree's 5% derate on 770 ps of insertion is taken
 # off the port budget, so they stay at the west end of the spine beside the
 # fill pins. Their outputs then cross to the fill bus stage in a whole cycle.
+# The result stream's pull credits take res_ready on the same kind of
+# budget, and placed at the middle of the spine they missed by 22 ps at
+# global route, 436 um from the pin. They and the pull request that they
+# issue stay at the east end, and the request crosses back in a whole cycle.
 set placement_regions [list \
-  fill_entry [list 1.08 [expr {$spine_bottom + 2}] 25.08 [expr {$spine_top - 2}]] {u_fill.*}]
+  fill_entry [list 1.08 [expr {$spine_bottom + 2}] 25.08 [expr {$spine_top - 2}]] {u_fill.*} \
+  result_exit [list [expr {$top_width - 25.08}] [expr {$spine_bottom + 2}] [expr {$top_width - 1.08}] \
+    [expr {$spine_top - 2}]] {u_collect.credits* u_collect.grants* u_collect.pull*}]
 # The chain links between slices are the longest wires at the top, and the
 # routed wires took about 15 ps more than the estimates. Repair keeps 20 ps
 # in hand for that.
@@ -137,12 +143,19 @@ set setup_margin 20
 # The slices' clock pins are sinks of the tree, balanced by the insertion
 # delay that their timing views give.
 set cts_args {-max_skew 30}
-set hold_margin 5
+# Hold is repaired with 10 ps in hand: with 5, the fill columns' paths into
+# the spine came out at 6.9 ps in sign-off (run R12), under the 7.1 of R11.
+set hold_margin 10
 # Port registers more than 15 ps ahead of the mean clock arrival get up to
 # five clock buffers of their own (about 30 ps each at SS).
 set port_clock_window 15.0
 set port_clock_buffer BUFx2_ASAP7_75t_R
 set port_clock_buffers_max 5
+
+# Timing ECO
+# Routing took 5 ps of hold from the scan inputs at FF, down to 5.2 ps, so
+# the routed top is repaired again where its hold falls below 8 ps.
+set eco_hold_floor 8
 
 # Fill
 set fill_masters {}
