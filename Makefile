@@ -38,6 +38,7 @@ TOP := $(BUILD)/yorkton_attn
 include flow/gds.mk
 include flow/checks.mk
 include formal/proofs.mk
+include flow/handoff.mk
 FLOW_COMMON := flow/common.tcl flow/unit_plan.tcl flow/tracks.tcl
 LEVEL_INPUTS_attn_slice := flow/attn_slice/config.tcl constraints/common.sdc \
   constraints/attn_slice.sdc $(SDC_attn_slice) $(SHIFT_SDC_attn_slice)
@@ -197,7 +198,23 @@ signoff-top: all signoff-slice
 
 own-checks: all ci-slack ci-scan control-x flat-timing bank-paths flat-timing-fails mutant-proofs
 
-.PHONY: signoff signoff-slice signoff-top own-checks
+# Release: the sign-off command under its release bars at both levels, on
+# the build that make signoff made, in folders of their own. The top's
+# levels check reads the slice's verdict from make signoff's run, and the
+# record check compares with the figures that it recorded.
+RELEASE_OUT := $(BUILD)/release
+RELEASE_FLAGS ?=
+
+release: release-slice release-top
+
+release-slice: all
+	$(SIGNOFF) run signoff/attn_slice.toml --release -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) --out $(RELEASE_OUT)/attn_slice
+
+release-top: all
+	test -f $(SIGNOFF_OUT)/attn_slice/report.json || { echo "no slice sign-off run in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
+	$(SIGNOFF) run signoff/yorkton_attn.toml --release -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) --out $(RELEASE_OUT)/yorkton_attn
+
+.PHONY: signoff signoff-slice signoff-top own-checks release release-slice release-top
 
 # Sign-off power sources of the top, from its grid
 bump-sources: $(TOP)/pdn.odb scripts/bump_sources.py
