@@ -37,6 +37,7 @@ TOP := $(BUILD)/yorkton_attn
 
 include flow/gds.mk
 include flow/checks.mk
+include flow/handoff_doc.mk
 include formal/proofs.mk
 FLOW_COMMON := flow/common.tcl flow/unit_plan.tcl flow/tracks.tcl
 LEVEL_INPUTS_attn_slice := flow/attn_slice/config.tcl constraints/common.sdc \
