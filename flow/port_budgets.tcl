@@ -300,6 +300,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set func_arrival [mean_clock_arrival clk]
 puts [format "mean clock arrival, func SS: %.1f ps" $func_arrival]
 puts "reference register, func SS: [get_full_name [lindex [at_mean_arrival clk] end]]"
+set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+puts [format "worst setup, func SS: %.1f ps, %s to %s" [get_property $worst slack] \
+  [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 
 set rows {}
 foreach {group mode patterns} $groups {
