@@ -1,57 +1,296 @@
 Yorkton-ATTN integration notes
 ==============================
 
-These notes are for the team that places Yorkton-ATTN in the NPU cluster.
-The ports, registers and reset behaviour are in the *Yorkton-ATTN
-interface*; this page covers what the cluster has to provide and what it gets.
+Yorkton-ATTN reaches the NPU cluster as one hard block, ``yorkton_attn``,
+which holds eight placed copies of the hardened slice ``attn_slice``
+(``u_slice_0`` to ``u_slice_7``) around a spine of top-level logic. These
+notes are for the team that places it in the cluster. The ports, registers
+and reset behaviour are defined in the *Yorkton-ATTN interface*, and the
+design itself in the *Yorkton-ATTN specification*.
 
-Hand-off views
---------------
+Every measured figure here comes from the sign-off runs of run record R12
+on commit 26beeef (run s11 for the slice, s12 for the top), or from a
+session on the routed layout of commit 4de04c4 where that is said. The
+commits after 26beeef change no input of either level's layout, so both
+describe the same layout.
 
-``make`` builds, from the committed sources, each level's synthesized,
-placed and routed netlists (``build/LEVEL/synth.v``, ``placed.v``,
-``routed.v``), the routed DEF (``final.def``) and GDS (``final.gds``), and the
-slice's abstract (``build/attn_slice/attn_slice.lef`` and a timing view for
-each of the SS, TT and FF corners). ``make flat-timing`` adds each level's
-extracted SPEF. The README's status table says what is signed off and what
-is open.
+Views
+-----
 
-The constraints for each level and mode are ``constraints/LEVEL.MODE.sdc``
-(``func`` and ``shift``), in ps and fF. They count the port budgets from the
-mean clock arrival at the unit's registers.
+``make handoff`` builds the views under ``build/handoff/``.
 
-Clocks and resets
+=================================================== ===================================================== ===========================================
+file                                                contents                                              made by
+=================================================== ===================================================== ===========================================
+``yorkton_attn/yorkton_attn.gds``                   the merged layout, holding the eight ``attn_slice``   the GDS merge of the routed top with the
+                                                    instances                                             slice's GDS
+``yorkton_attn/yorkton_attn.lef``                   the unit's abstract                                   the routed top
+``yorkton_attn/yorkton_attn_SS.lib``, ``_TT.lib``,  timing views, each written in a session with that     the routed top on extracted wires
+``_FF.lib``                                         one corner loaded
+``yorkton_attn/yorkton_attn.v``                     the final netlist                                     the timing ECO stage
+``yorkton_attn/yorkton_attn.spef``                  the top's parasitics                                  extraction of the routed top
+``yorkton_attn/u_slice_0.spef`` to ``u_slice_7``    one file for each copy, all the same extraction,      extraction of the routed slice
+                                                    since the copies are one hardened layout
+``yorkton_attn/yorkton_attn.func.SS.sdc`` and the   the constraints of each mode and corner as timed,     the timing session of that mode and corner
+other modes and corners                             with the reference register resolved
+``attn_slice/attn_slice.gds``, ``.lef``             the slice's layout and abstract                       the routed slice and its abstract stage
+``attn_slice/attn_slice_SS.lib``, ``_TT.lib``,      the slice's timing views, one corner a session        the slice's abstract stage
+``_FF.lib``
+``attn_slice/attn_slice.v``, ``attn_slice.spef``    the slice's final netlist and parasitics              the timing ECO stage and extraction
+``attn_slice/attn_slice.func.SS.sdc`` and the       the slice's port budgets as constraints               the slice's timing session of that mode and
+other modes and corners                                                                                   corner
+``bank_paths.txt``                                  flat timing of the 64 bank and lane pairs through     flat timing
+                                                    the eight register edges of the bank access
+                                                    pipeline, at SS and FF
+``port_budgets.rst``                                the slice port budget table below                     ``make port-budgets`` on the routed top
+``MANIFEST.txt``                                    the list of the hand-off's files                      ``make handoff``
+=================================================== ===================================================== ===========================================
+
+The SRAM macros have no layout (see `SRAM model`_), so the GDS is not yet a
+tape-out view.
+
+Outline and pins
+----------------
+
+The unit is 939.168 x 375.57 um and the slice 224.532 x 126.63 um (run s12
+and the slice's abstract). The specification derives both and places
+the slices, the spine and the channels (*Floorplan*). Signal wires use M2 to
+M7. M8 and M9 carry only the power mesh, and the supply pins are the M9
+straps.
+
+Each pin group sits on one edge, on M4 along the west and east edges and on
+M5 along the north and south edges. The spans are the pin centres in the
+routed layout of commit 4de04c4, from the unit's lower left corner.
+
+======= ===== ===================== =====================================================================
+edge    layer span (um)             ports
+======= ===== ===================== =====================================================================
+west    M4    y 188.80 to 214.24    ``fill_valid``, ``fill_ready``, ``fill_data``, ``scan_in[7:0]``
+east    M4    y 146.08 to 171.52    ``res_valid``, ``res_ready``, ``res_data``, ``scan_out[7:0]``
+north   M5    x 464.99 to 472.57    ``reg_clk``, ``reg_rst_n`` and the other ``reg_*`` ports,
+                                    ``scan_in[8]``, ``scan_out[8]``
+south   M5    x 473.82 to 474.11    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+======= ===== ===================== =====================================================================
+
+The north and south groups sit at the ends of the channel between the
+second and third slice columns, through which their wires reach the spine.
+
+Monitor keep-out
+----------------
+
+The cluster places its monitor in a keep-out of 40 x 40 um inside the
+spine, from x = 293.056 to 333.056 um and y = 167.785 to 207.785 um. The
+unit has a placement blockage there and routing blockages on M1 to M6, and
+the floorplan check found no cell and no wire or supply shape on M1 to M6
+inside it in the routed top (R12). M7 and the M8 and M9 mesh are not kept
+out. The unit has no port or feed-through for the monitor, so its
+connections to the cluster are left to the cluster and were not planned
+here.
+
+Power
+-----
+
+The unit takes its supply from the cluster's bump array straight onto its
+M9 straps. The bumps are 16 um wide at 50 um per rail, with the VDD and VSS
+rows staggered by 25 um, and each rail has 126 of them. The sign-off drop
+analysis models each bump as ten feed points on the M9 straps under it.
+
+=========== =============================== ================================================
+layer       straps                          purpose
+=========== =============================== ================================================
+M9, M8      1.6 um wide, 8 um pitch         the mesh under the bumps, over the whole unit
+M7          0.544 um wide, 10.8 um pitch    across the die, and over the slices a VSS strap
+                                            on each slice's centre line with VDD straps
+                                            2.7 um to either side, landing on the slices'
+                                            M6 pins
+M6, M5      0.288 and 0.12 um wide, 5.4 um  the spine's own cells
+            pitch
+=========== =============================== ================================================
+
+The static IR drop budget of 3% a rail is split into 2.5% in the top, from
+the bumps to the slices' M6 pins, and 0.5% in the slice, from those pins to
+its cells. The top's analysis takes each slice as one
+load fed at the middle of its M6 pin straps.
+
+================================= ============== ============== ======
+figure                            VDD            VSS            run
+================================= ============== ============== ======
+IR drop, top                      2.21%, 15.5 mV 1.78%, 12.5 mV s12
+IR drop, slice                    0.27%          0.29%          s11
+================================= ============== ============== ======
+
+Both drops are static, of the 0.7 V supply, with ideal supplies at the
+feed points. The top's worst point lies in ``u_slice_4``.
+
+The unit draws 415.2 mW at TT on the bench's workload run (run s12), of
+which 374.2 mW is the eight slices. The top's sign-off counts each slice at
+the power of its own run (46.78 mW, s11), since the top sees the slice as a
+macro. Within that, the slice's macro power of 28.6 mW is the sum of what
+the fakeram Liberty gives for its five SRAMs (14.8 mW in s11's instance
+table) and the figures of the slice's sign-off configuration (3.0 mW for
+each ``fakeram_256x128`` and 1.8 mW for the ``fakeram_256x64``). Both
+sources are counted, so the SRAM share is an estimate and may count the
+same power twice. The activity comes from a simulation without cell
+delays, so glitch power is left out. Power was not measured at SS or FF.
+
+Clocks and timing
 -----------------
 
-``clk`` runs at 1.05 GHz and ``reg_clk`` at 100 MHz; the two are treated as
-asynchronous and every crossing is inside the unit. Both clocks must run while
-either reset is asserted, and each reset must be held for at least its
-minimum length (32 ``clk`` cycles for ``rst_n``, 4 ``reg_clk`` cycles for
-``reg_rst_n``). Both resets may be asserted at any time, independently.
+``clk`` and ``reg_clk`` are asynchronous, and every crossing between them
+lies inside the unit (specification, *Clocks and resets*). The table gives
+each clock's mean arrival at the registers that it clocks, measured by
+sign-off from the clock pin. The unit's port budgets count from this mean
+arrival, so the cluster's clock tree should treat ``clk`` and ``reg_clk``
+as sinks with this insertion delay at each corner. In the shift mode both
+clocks run at 10 ns.
 
-In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. The unit
-has nine scan chains: chains 0 to 7 on ``clk``, each running through the same
-chain of all eight slices and then the top's own flops, and chain 8 on
-``reg_clk``. ``test_mode`` bypasses the reset synchronizers.
+=========================== ======== ====== ====== ====== =====
+clock                       period   SS     TT     FF     run
+=========================== ======== ====== ====== ====== =====
+``clk``                     952 ps   699 ps 511 ps 402 ps s12
+``reg_clk``                 10 ns    285 ps 206 ps 161 ps s12
+``clk`` inside the slice,   as above 276 ps 199 ps 155 ps s11
+from its own pin
+=========================== ======== ====== ====== ====== =====
 
-Placement in the cluster
-------------------------
+============================ ============= ============= =====
+margin                       setup (SS)    hold (FF)     run
+============================ ============= ============= =====
+top, functional mode         +0.5 ps       +6.9 ps       s12
+top, shift mode              +3,190.9 ps   +6.9 ps       s12
+slice, functional mode       +20.6 ps      +8.6 ps       s11
+flat, functional mode        +14.0 ps      +6.0 ps       R12
+============================ ============= ============= =====
 
-The outline is 939.2 x 375.6 um. The fill stream enters on the west edge,
-the result stream leaves on the east edge, and the register port is on the
-north edge above the centre. The monitor keep-out lies in the spine, 40 x 40
-um, centred on the horizontal centre line 313 um from the west edge; the
-cluster places the thermal and process monitor there. The unit routes
-signals on M1 to M7 and uses M8 and M9 for its power mesh; the cluster's
-bumps feed that mesh directly over the unit.
+Flat timing reads both routed netlists with the slice's parasitics under
+every copy. The top's setup margin at sign-off is its worst path,
+``fill_valid`` into the fill path's registers, and it depends on which
+register the constraints take as the reference of the port budgets (see
+`Port budgets`_).
 
-Software
---------
+Resets
+------
 
-A job is started by writing LEN, the tolerances and, for a safety-mechanism
-test, INJ_CTRL and INJ_POS, then CTRL.START. Up to four jobs can be queued.
-The fill stream must then carry each job's 16 query beats and 4L position
-beats, in job order, and the result stream returns 32 beats per job in the
-same order. A TOL_SCORE of 0 and a TOL_OUT of 32,768 never flag a
-fault-free job. After a score or output interrupt, the flag bitmaps name the
-lane, bank and tile group that failed; CTRL.CLEAR_FLAGS clears them.
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low, assert
+asynchronously and are released through two-stage synchronizers in the
+unit. ``rst_n`` must last at least 32 ``clk`` cycles and ``reg_rst_n`` at
+least 4 ``reg_clk`` cycles, and both clocks must run during either reset.
+Either reset can be asserted alone at any time:
+
+* ``rst_n`` alone clears the core. The job queue is empty afterwards,
+  beats in flight are lost, and ``fill_ready`` and ``res_valid`` fall at
+  once and stay low for at least 8 ``clk`` cycles after release. The fill
+  stream must then start again with a new job after a new START. A register
+  access in progress is acknowledged with read data 0 once the core has
+  left reset.
+* ``reg_rst_n`` alone clears the register side of the handshake. An access
+  in progress is never acknowledged, a write takes effect whole or not at
+  all, and jobs, streams and flags go on.
+
+The interface, *Resets*, gives the full rules. In test mode ``test_mode``
+bypasses the synchronizers and ``rst_n`` reaches every register directly,
+as a scan-controlled input (specification, *Timing constraints*).
+
+Scan
+----
+
+Scan shift runs with ``scan_en`` and ``test_mode`` at 1. Each core chain
+enters on the west edge, passes chain k of every slice in turn, from
+``u_slice_0`` to ``u_slice_7``, then its share of the top's ``clk`` flops,
+and leaves on the east edge. The ``reg_clk`` flops have a ninth chain on
+the north edge.
+
+============ =========== ========== =========
+chains       clock       scan flops polarity
+============ =========== ========== =========
+0, 2, 4, 6   ``clk``     17,161     inverting
+1, 3, 5      ``clk``     17,162     true
+7            ``clk``     17,170     true
+8            ``reg_clk`` 82         true
+============ =========== ========== =========
+
+Within a slice, chains 0 to 6 hold 1,862 scan flops and chain 7 holds
+1,863. Each slice chain ends in a lockup latch (``DLLx1_ASAP7_75t_R``)
+that is transparent while ``clk`` is low, so the next slice or the top's
+first flop of the chain may be clocked late. The top adds no lockup latch
+of its own. The counts come from the stitching of the layout and agree
+with the scan shift simulation of the routed netlists, which shifted
+random bits through every chain of both levels and found every chain's
+latency equal to its count of scan flops (R12, 137,382 scan flops at the
+top). That simulation has no delays, so shift timing rests on the shift
+mode's margins above.
+
+Port budgets
+------------
+
+The unit's own port budgets are those of the interface (*Top ports*),
+counted from the mean clock arrival at the unit's registers. The
+constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every
+output with 5 fF, so the cluster should stay within that drive and load.
+
+Inside the unit, each slice port group splits the core period between the
+slice and the top according to where the top's end of the path lies. The
+bank read port is driven by the scheduler near the die centre, up to about
+450 um from the farthest slice, so the slice keeps about a third of the
+period and leaves the rest to that wire. Every other group was planned
+against a stage beside the slice and splits the period in half. The table
+below shows where placement actually put those stages. The spine stages of
+the link and the fill bus registers lie near the die centre, so those wires
+are far longer than planned, and they still meet with the slack shown.
+
+.. include:: port_budgets.rst
+
+The slices' timing views are written in the functional mode, in which
+``scan_en`` and ``test_mode`` are held at 0, so the top's own timing has
+no check at those slice pins. Flat timing in the shift mode does time
+them (R12). The margins also depend on the reference register of the port
+budgets, which the constraints pick as they are read as the register
+nearest the mean clock arrival. Sessions that load other corners pick
+other registers, about 40 ps apart (R12). The session of the table above,
+with the SS corner alone, picked yet another register and read the path
+from ``fill_valid`` 7.0 ps short, where sign-off's choice left it positive.
+
+SRAM model
+----------
+
+The 40 SRAM macros (four ``fakeram_256x128`` and one ``fakeram_256x64`` in
+each slice) come with a typical Liberty view only. The same view serves the
+SS and FF corners with a derate of 10% either way on the macros' delays, in
+place of the 5% that the cells get. Every figure that rests on those views
+is an estimate: the slice's paths into and out of the macros (edges 1 to 3
+of the bank access pipeline), the hold repair at the macro inputs, the
+slice's timing views and with them the top's timing, and the SRAM share of
+the power and the IR drop. The macros have only LEF views, so the GDS
+holds them as cells without layout, and sign-off checked the slice's
+layout around them as black boxes.
+
+What was run
+------------
+
+=========================================== =====================================================
+run                                         result
+=========================================== =====================================================
+s11, slice sign-off (R12, commit 26beeef)   SIGNOFF PASS, 27 checks
+s12, top sign-off (R12, commit 26beeef)     SIGNOFF FAIL, 28 of 29 checks, the ``sdc`` check
+                                            having no shift-mode budget for ``rst_n``
+s13, the top's ``sdc`` check alone (R12)    PASS, with that budget added
+R12's own checks                            flat timing in four sessions, the bank path report,
+                                            the scan shift simulation of every chain, all passed
+port budget session (``make port-budgets``) the table above, on the routed layout of commit
+                                            4de04c4, not a recorded run
+=========================================== =====================================================
+
+Not run or not measured:
+
+* A whole sign-off run with SIGNOFF PASS at the top. The design is not
+  signed off, and the top's margins at sign-off fell below R11's (run
+  record R12).
+* ``make handoff`` has no recorded run yet, so the views above have not
+  been checked against each other or against flat timing.
+* Power at SS and FF, glitch power, and any dynamic IR drop. The
+  specification asks for static drop only, and no decap cells are placed.
+* The SRAMs at any corner but typical, as above.
+* Full DRC and LVS. The rule deck ran on a sample of windows (715 of the
+  top's 3,572 in s12), and the kit has no LVS deck, so sign-off traced the
+  metal to the cells' pins and extracted no devices.
+* The monitor's connections to the cluster.
