@@ -118,7 +118,8 @@ $(BUILD)/%/detailed.odb: $(BUILD)/%/grt.odb $(call stage_inputs,flow/route.tcl)
 $(BUILD)/%/routed.odb: $(BUILD)/%/detailed.odb $(call stage_inputs,flow/eco.tcl)
 	$(call pnr_stage,$*,eco,eco,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
 
-$(TOP)/floorplan.odb: $(SLICE)/attn_slice.lef $(SLICE)/attn_slice_SS.lib $(SLICE)/attn_slice_FF.lib
+$(TOP)/floorplan.odb: $(SLICE)/attn_slice.lef $(SLICE)/attn_slice_SS.lib $(SLICE)/attn_slice_FF.lib \
+  $(SLICE)/attn_slice_SS.latency
 
 # Slice abstract: the LEF, then one session for each corner's timing view
 $(SLICE)/attn_slice.lef: $(SLICE)/routed.odb $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_attn_slice))
@@ -126,6 +127,10 @@ $(SLICE)/attn_slice.lef: $(SLICE)/routed.odb $(call stamp,flow/abstract.tcl $(FL
 
 $(SLICE)/attn_slice_%.lib: $(SLICE)/routed.odb $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_attn_slice))
 	$(call pnr_stage,attn_slice,abstract,abstract_$*,VIEW=$*)
+
+# Each view's session also writes the registers' mean clock latency.
+$(SLICE)/attn_slice_%.latency: $(SLICE)/attn_slice_%.lib
+	test -s $@
 
 # Pictures
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb $(call stamp,flow/picture.tcl)

@@ -28,3 +28,11 @@ set ::clock_tree_built 1
 read_constraints
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
+
+# Clock latency
+# The view carries no insertion delay that the top's tree could balance, so
+# the registers' mean clock arrival from the clock pin goes beside it. Like
+# the view, it has no driver on the clock pin, as in the top.
+set latency [open $build_dir/${design}_$view.latency w]
+puts $latency [format "clk %.1f" [mean_clock_arrival clk]]
+close $latency

@@ -249,6 +249,44 @@ if {[info exists port_clock_window]} {
   }
 }
 
+# Block clock pins
+# The tree builder takes a hardened block's clock pin for a sink like any
+# other, and flat timing found the slices' registers 41 ps ahead of the
+# top's. Each block's pin gets clock buffers until its registers, at the
+# latency that its abstract gives, lie within the window of the mean.
+if {[info exists block_clock_latency]} {
+  set mean_arrival [mean_clock_arrival]
+  set block_buffers 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $block_clock_latency $master]} {
+      continue
+    }
+    set stream [open [require_file [dict get $block_clock_latency $master]]]
+    if {![regexp {^clk ([-0-9.]+)} [read $stream] match inside]} {
+      fail "no clk latency for $master"
+    }
+    close $stream
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [expr {[clock_arrival $pin] + $inside}]
+    set before [expr {$arrival - $mean_arrival}]
+    for {set count 0} {$count < $block_clock_buffers_max && $arrival < $mean_arrival - $block_clock_window} {incr count} {
+      insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin \
+        -buffer_name block_clock_delay -net_name block_clock_delay
+      incr block_buffers
+      estimate_parasitics -placement
+      set arrival [expr {[clock_arrival $pin] + $inside}]
+    }
+    puts [format "block %-12s registers %+7.1f ps from the mean, now %+7.1f ps" \
+      [$inst getName] $before [expr {$arrival - $mean_arrival}]]
+  }
+  if {$block_buffers > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    read_constraints_again {estimate_parasitics -placement}
+  }
+}
+
 # Repair
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [$block getInsts]]

@@ -152,6 +152,14 @@ set port_clock_window 15.0
 set port_clock_buffer BUFx2_ASAP7_75t_R
 set port_clock_buffers_max 5
 
+# The slices' registers sit the latency in their abstracts behind their clock
+# pins. Pins whose registers come more than 10 ps ahead of the mean get up
+# to four clock buffers of their own.
+set block_clock_latency [dict create attn_slice $slice_dir/attn_slice_SS.latency]
+set block_clock_window 10.0
+set block_clock_buffer BUFx4_ASAP7_75t_R
+set block_clock_buffers_max 4
+
 # Timing ECO
 # Routing took 5 ps of hold from the scan inputs at FF, down to 5.2 ps, so
 # the routed top is repaired again where its hold falls below 8 ps.
