@@ -72,6 +72,6 @@ $(HANDOFF)/check_fails.log: $(HANDOFF)/check.log $(call stamp,scripts/handoff.py
 	mv $@.part $@
 	cat $@
 
-handoff: $(HANDOFF)/check.log $(HANDOFF)/check_fails.log
+handoff: $(HANDOFF)/check.log $(HANDOFF)/check_fails.log $(HANDOFF)/port_budgets.rst
 
 .PHONY: handoff
