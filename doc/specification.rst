@@ -477,6 +477,16 @@ which times the same paths as well, so nothing is left untimed. The
 functional mode contributes the few hundred endpoints of the resets, the
 register handshake and the scan ports.
 
+The mean clock arrival is taken over the top's own registers when the top is
+timed with the slices' views, and over every register, the slices' included,
+in flat timing. The two agree only if the slices' registers sit at the top's
+mean, so the top's clock tree stage holds them there: each slice view comes
+with its registers' mean latency from the clock pin (250.4 ps at SS), and
+each slice's clock pin gets buffers until its registers lie within 10 ps of
+the mean or later (R13). Each stage of the flow also reads the constraints
+again once its parasitics are known, since the register that stands for the
+mean is chosen as they are read (R13).
+
 In test mode the synchronizers' bypass hands ``rst_n`` to every register, so
 the ``shift`` mode times ``rst_n`` as a scan-controlled input with an input
 delay of half the period, the same share that the slice's ``rst_n`` budget
