@@ -206,8 +206,8 @@ own-checks: all ci-slack ci-scan control-x flat-timing bank-paths flat-timing-fa
 
 # Release: the sign-off command under its release bars at both levels, on
 # the build that make signoff made, in folders of their own. The top's
-# levels check reads the slice's verdict from make signoff's run, and the
-# record check compares with the figures that it recorded.
+# levels check reads the slice's release verdict, and the record checks
+# compare with the figures that make signoff recorded.
 RELEASE_OUT := $(BUILD)/release
 RELEASE_FLAGS ?=
 
@@ -216,8 +216,7 @@ release: release-slice release-top
 release-slice: all
 	$(SIGNOFF) run signoff/attn_slice.toml --release -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) --out $(RELEASE_OUT)/attn_slice
 
-release-top: all
-	test -f $(SIGNOFF_OUT)/attn_slice/report.json || { echo "no slice sign-off run in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
+release-top: all release-slice
 	$(SIGNOFF) run signoff/yorkton_attn.toml --release -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) --out $(RELEASE_OUT)/yorkton_attn
 
 .PHONY: signoff signoff-slice signoff-top own-checks release release-slice release-top
