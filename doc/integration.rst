@@ -8,11 +8,11 @@ notes are for the team that places it in the cluster. The ports, registers
 and reset behaviour are defined in the *Yorkton-ATTN interface*, and the
 design itself in the *Yorkton-ATTN specification*.
 
-Every measured figure here comes from the sign-off runs of run record R12
-on commit 26beeef (run s11 for the slice, s12 for the top), or from a
-session on the routed layout of commit 4de04c4 where that is said. The
-commits after 26beeef change no input of either level's layout, so both
-describe the same layout.
+Every measured figure here comes from the whole build of commit d9947ab
+from a clean checkout, recorded as R13: sign-off run s14 for the slice and
+s15 for the top, the release runs s16 and s17, and the project's own
+checks of that build. Later commits change no input of either level's
+layout.
 
 Views
 -----
@@ -52,7 +52,7 @@ tape-out view.
 Outline and pins
 ----------------
 
-The unit is 939.168 x 375.57 um and the slice 224.532 x 126.63 um (run s12
+The unit is 939.168 x 375.57 um and the slice 224.532 x 126.63 um (run s15
 and the slice's abstract). The specification derives both and places
 the slices, the spine and the channels (*Floorplan*). Signal wires use M2 to
 M7. M8 and M9 carry only the power mesh, and the supply pins are the M9
@@ -60,7 +60,7 @@ straps.
 
 Each pin group sits on one edge, on M4 along the west and east edges and on
 M5 along the north and south edges. The spans are the pin centres in the
-routed layout of commit 4de04c4, from the unit's lower left corner.
+routed layout of commit d9947ab, from the unit's lower left corner.
 
 ======= ===== ===================== =====================================================================
 edge    layer span (um)             ports
@@ -82,7 +82,7 @@ The cluster places its monitor in a keep-out of 40 x 40 um inside the
 spine, from x = 293.056 to 333.056 um and y = 167.785 to 207.785 um. The
 unit has a placement blockage there and routing blockages on M1 to M6, and
 the floorplan check found no cell and no wire or supply shape on M1 to M6
-inside it in the routed top (R12). M7 and the M8 and M9 mesh are not kept
+inside it in the routed top (R13). M7 and the M8 and M9 mesh are not kept
 out. The unit has no port or feed-through for the monitor, so its
 connections to the cluster are left to the cluster and were not planned
 here.
@@ -115,22 +115,23 @@ load fed at the middle of its M6 pin straps.
 ================================= ============== ============== ======
 figure                            VDD            VSS            run
 ================================= ============== ============== ======
-IR drop, top                      2.21%, 15.5 mV 1.78%, 12.5 mV s12
-IR drop, slice                    0.27%          0.29%          s11
+IR drop, top                      2.21%, 15.5 mV 1.78%, 12.5 mV s15
+IR drop, slice                    0.27%, 1.9 mV  0.28%, 2.0 mV  s14
 ================================= ============== ============== ======
 
 Both drops are static, of the 0.7 V supply, with ideal supplies at the
 feed points. The top's worst point lies in ``u_slice_4``.
 
-The unit draws 415.2 mW at TT on the bench's workload run (run s12), of
-which 374.2 mW is the eight slices. The top's sign-off counts each slice at
-the power of its own run (46.78 mW, s11), since the top sees the slice as a
+The unit draws 414.4 mW at TT on the bench's workload run (run s15), of
+which 374.0 mW is the eight slices. The top's sign-off counts each slice at
+the power of its own run (46.74 mW, s14), since the top sees the slice as a
 macro. Within that, the slice's macro power of 28.6 mW is the sum of what
-the fakeram Liberty gives for its five SRAMs (14.8 mW in s11's instance
-table) and the figures of the slice's sign-off configuration (3.0 mW for
-each ``fakeram_256x128`` and 1.8 mW for the ``fakeram_256x64``). Both
-sources are counted, so the SRAM share is an estimate and may count the
-same power twice. The activity comes from a simulation without cell
+the fakeram Liberty gives for its five SRAMs (14.8 mW in the instance table
+of the slice's run) and the figures of the slice's sign-off configuration (3.0 mW for
+each ``fakeram_256x128`` and 1.8 mW for the ``fakeram_256x64``). The sign-off command adds both, so each SRAM counts
+twice where the requirements count 3.0 and 1.8 mW a macro, and the power
+and drop figures are pessimistic by 14.8 mW a slice (listed in the
+sign-off's pending list). The activity comes from a simulation without cell
 delays, so glitch power is left out. Power was not measured at SS or FF.
 
 Clocks and timing
@@ -147,26 +148,33 @@ clocks run at 10 ns.
 =========================== ======== ====== ====== ====== =====
 clock                       period   SS     TT     FF     run
 =========================== ======== ====== ====== ====== =====
-``clk``                     952 ps   699 ps 511 ps 402 ps s12
-``reg_clk``                 10 ns    285 ps 206 ps 161 ps s12
-``clk`` inside the slice,   as above 276 ps 199 ps 155 ps s11
+``clk``                     952 ps   649 ps 478 ps 379 ps s15
+``reg_clk``                 10 ns    252 ps 183 ps 143 ps s15
+``clk`` inside the slice,   as above 274 ps 197 ps 154 ps s14
 from its own pin
 =========================== ======== ====== ====== ====== =====
 
 ============================ ============= ============= =====
 margin                       setup (SS)    hold (FF)     run
 ============================ ============= ============= =====
-top, functional mode         +0.5 ps       +6.9 ps       s12
-top, shift mode              +3,190.9 ps   +6.9 ps       s12
-slice, functional mode       +20.6 ps      +8.6 ps       s11
-flat, functional mode        +14.0 ps      +6.0 ps       R12
+top, functional mode         +28.2 ps      +9.9 ps       s15
+top, shift mode              +3,266.6 ps   +9.9 ps       s15
+slice, functional mode       +22.2 ps      +10.1 ps      s14
+flat, functional mode        +1.2 ps       +10.3 ps      R13
+flat, shift mode             +2,678.7 ps   +10.3 ps      R13
 ============================ ============= ============= =====
 
 Flat timing reads both routed netlists with the slice's parasitics under
-every copy. The top's setup margin at sign-off is its worst path,
-``fill_valid`` into the fill path's registers, and it depends on which
-register the constraints take as the reference of the port budgets (see
-`Port budgets`_).
+every copy. Its worst path and the top's are the same input,
+``fill_valid`` into the fill path's ``write_slot`` register, at +1.2 ps in
+flat timing and +28.2 ps at sign-off. The difference is the reference:
+flat timing takes the mean over every register, the slices' included, and
+the top's tree stage holds the slices' registers from 10 ps ahead of the
+top's mean to about 20 ps after it (specification, *Timing constraints*),
+so the flat mean lies later and the inputs have less time. The slice's
+mean register latency from its clock pin is written beside each of its
+timing views (``attn_slice_CORNER.latency``), since the Liberty view
+carries no insertion delay.
 
 Resets
 ------
@@ -216,7 +224,7 @@ first flop of the chain may be clocked late. The top adds no lockup latch
 of its own. The counts come from the stitching of the layout and agree
 with the scan shift simulation of the routed netlists, which shifted
 random bits through every chain of both levels and found every chain's
-latency equal to its count of scan flops (R12, 137,382 scan flops at the
+latency equal to its count of scan flops (R13, 137,382 scan flops at the
 top). That simulation has no delays, so shift timing rests on the shift
 mode's margins above.
 
@@ -243,12 +251,11 @@ are far longer than planned, and they still meet with the slack shown.
 The slices' timing views are written in the functional mode, in which
 ``scan_en`` and ``test_mode`` are held at 0, so the top's own timing has
 no check at those slice pins. Flat timing in the shift mode does time
-them (R12). The margins also depend on the reference register of the port
-budgets, which the constraints pick as they are read as the register
-nearest the mean clock arrival. Sessions that load other corners pick
-other registers, about 40 ps apart (R12). The session of the table above,
-with the SS corner alone, picked yet another register and read the path
-from ``fill_valid`` 7.0 ps short, where sign-off's choice left it positive.
+them (R13). The constraints take as the reference of every port budget
+the register nearest the mean clock arrival, chosen as they are read, so
+a session must read them once its parasitics are known. Every stage of
+the flow does so (R13); before, the flow chose on latencies without the
+tree's wires and took 30 ps of slack that sign-off did not see (R12).
 
 SRAM model
 ----------
@@ -270,27 +277,35 @@ What was run
 =========================================== =====================================================
 run                                         result
 =========================================== =====================================================
-s11, slice sign-off (R12, commit 26beeef)   SIGNOFF PASS, 27 checks
-s12, top sign-off (R12, commit 26beeef)     SIGNOFF FAIL, 28 of 29 checks, the ``sdc`` check
-                                            having no shift-mode budget for ``rst_n``
-s13, the top's ``sdc`` check alone (R12)    PASS, with that budget added
-R12's own checks                            flat timing in four sessions, the bank path report,
-                                            the scan shift simulation of every chain, all passed
+s14, slice sign-off (R13, commit d9947ab)   SIGNOFF PASS, 28 checks
+s15, top sign-off (R13, commit d9947ab)     SIGNOFF PASS, 29 checks
+s16, slice release run (R13)                SIGNOFF FAIL on the mutant count alone, 24 of 30
+                                            by the design's own bench (bar 26)
+s17, top release run (R13)                  SIGNOFF FAIL on ``levels`` alone, which reads the
+                                            slice's release verdict; 29 checks pass
+R13's own checks                            flat timing in four sessions, the bank path report,
+                                            the scan shift simulation of every chain, the
+                                            four-state check, the survivor proofs, all passed
+``make handoff`` (R13)                      every view above built, its check passed, and the
+                                            check failed on a seven-instance GDS and a missing
+                                            copy SPEF
 port budget session (``make port-budgets``) the table above, on the routed layout of commit
-                                            4de04c4, not a recorded run
+                                            d9947ab
 =========================================== =====================================================
 
 Not run or not measured:
 
-* A whole sign-off run with SIGNOFF PASS at the top. The design is not
-  signed off, and the top's margins at sign-off fell below R11's (run
-  record R12).
-* ``make handoff`` has no recorded run yet, so the views above have not
-  been checked against each other or against flat timing.
+* A release run that passes at the slice: the design is not signed off
+  for release (run record R13).
+* The hand-off views were checked for their contents (names, instances,
+  a SPEF for each copy), not timed against each other or against flat
+  timing. The top's timing views leave out path exceptions with
+  ``-through`` or ``-to``, as the writer warns, so they may be tighter
+  than the top's own timing.
 * Power at SS and FF, glitch power, and any dynamic IR drop. The
   specification asks for static drop only, and no decap cells are placed.
 * The SRAMs at any corner but typical, as above.
 * Full DRC and LVS. The rule deck ran on a sample of windows (715 of the
-  top's 3,572 in s12), and the kit has no LVS deck, so sign-off traced the
+  top's 3,572 in s15), and the kit has no LVS deck, so sign-off traced the
   metal to the cells' pins and extracted no devices.
 * The monitor's connections to the cluster.
