@@ -1,32 +1,32 @@
 name,figure,value
 attn_slice,bench_attention_cycles,16400
 attn_slice,bench_lane_width,4
-attn_slice,cell_area_um2,11334
+attn_slice,cell_area_um2,11431.9
 attn_slice,core_area_um2,27678.6
 attn_slice,die_area_um2,28432.5
 attn_slice,excepted_endpoints,32
 attn_slice,exceptions,6
-attn_slice,hold_slack_ns,0.00862
+attn_slice,hold_slack_ns,0.010132
 attn_slice,max_delays_ns,0.952
 attn_slice,period_ns,0.952
-attn_slice,power_mw,46.7763
-attn_slice,setup_slack_ns,0.020559
+attn_slice,power_mw,46.7439
+attn_slice,setup_slack_ns,0.022202
 attn_slice,synth_cells,56816
 attn_slice,timed_endpoints,76593
-attn_slice,wire_length_um,420015
+attn_slice,wire_length_um,422840
 yorkton_attn,attention_cycles_w16,4100
 yorkton_attn,bench_attention_cycles,16400
 yorkton_attn,bench_lane_width,4
-yorkton_attn,cell_area_um2,13762.2
+yorkton_attn,cell_area_um2,13282.4
 yorkton_attn,core_area_um2,349888
 yorkton_attn,die_area_um2,352723
 yorkton_attn,excepted_endpoints,41356
 yorkton_attn,exceptions,15
-yorkton_attn,hold_slack_ns,0.006865
+yorkton_attn,hold_slack_ns,0.009897
 yorkton_attn,max_delays_ns,31.904
 yorkton_attn,period_ns,0.952
-yorkton_attn,power_mw,415.153
-yorkton_attn,setup_slack_ns,0.000459
+yorkton_attn,power_mw,414.429
+yorkton_attn,setup_slack_ns,0.028175
 yorkton_attn,synth_cells,45040
 yorkton_attn,timed_endpoints,102576
-yorkton_attn,wire_length_um,2.36737e+06
+yorkton_attn,wire_length_um,2.37622e+06
