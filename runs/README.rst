@@ -5,9 +5,9 @@ Each row is one flow run at full size. Slack is setup at the SS corner in
 ps; hold, overflow and DRC are given once the flow reaches the stage that
 measures them. Area is the core area of the level in um2. The record of each
 run that decided something is beside this file. ``signoff.csv`` holds the
-main figures of the last recorded sign-off run of each level (both from
-R13, runs s14 and s15), written
-by the sign-off command with ``--record``; later runs are compared with it.
+main figures of the last recorded sign-off run of each level, written by
+the sign-off command with ``--record`` (R13, runs s14 and s15, and again,
+unchanged, R14, runs s18 and s19); later runs are compared with it.
 
 ===== ======== ============= ========= ======== ======= ===== ========= ===== ======== ======================================
 run   commit   level         stage     WNS      TNS     hold  overflow  DRC   area     decided
@@ -43,4 +43,7 @@ R13   d9947ab  attn_slice    sign-off  +22.2    0       +10.1 none      0     27
 R13   d9947ab  yorkton_attn  sign-off  +28.2    0       +9.9  none      0     349,888  SIGNOFF PASS, 29 checks (s15)
 R13   d9947ab  attn_slice    release   +22.2    0       +10.1 none      0     27,679   FAIL on mutants alone, 24 of 30 (s16)
 R13   d9947ab  yorkton_attn  release   +28.2    0       +9.9  none      0     349,888  FAIL on levels alone, 29 pass (s17)
+R14   6ee866e  attn_slice    sign-off  +22.2    0       +10.1 none      0     27,679   one make signoff, PASS, 28 checks (s18)
+R14   6ee866e  yorkton_attn  sign-off  +28.2    0       +9.9  none      0     349,888  one make signoff, PASS, 29 checks (s19)
+R14   6ee866e  attn_slice    release   +22.2    0       +10.1 none      0     27,679   FAIL on mutants alone, 24 of 30 (s20)
 ===== ======== ============= ========= ======== ======= ===== ========= ===== ======== ======================================
