@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Self-checking bench of the bank in attn_slice, driven at the slice ports (+test=bank, +seed=N)
+// Self-checking bench of attn_slice, driven at the slice ports (+test=NAME, +seed=N)
 module attn_slice_tb;
 
   localparam int LANE_WIDTH = attn_config::LANE_WIDTH;
@@ -46,6 +46,21 @@ module attn_slice_tb;
   wire  [31:0]  res_word;
   wire          out_loaded;
   wire          out_busy;
+  logic         fill_qwe = 1'b0;
+  logic [287:0] lane_data = '0;
+  logic         lane_key_valid = 1'b0;
+  logic         lane_val_valid = 1'b0;
+  logic [1:0]   lane_beat = '0;
+  logic         lane_pos_valid = 1'b0;
+  logic [2:0]   lane_bank = '0;
+  logic [3:0]   lane_entry = '0;
+  logic         lane_job_first = 1'b0;
+  logic         lane_job_last = 1'b0;
+  logic         lane_group_last = 1'b0;
+  logic [2:0]   lane_group = '0;
+  logic [31:0]  tol_score = '0;
+  logic [31:0]  tol_out = '0;
+  logic         res_pull = 1'b0;
 
   attn_slice dut (
     .clk             (clk),
@@ -55,7 +70,7 @@ module attn_slice_tb;
     .scan_in         (8'd0),
     .scan_out        (scan_out),
     .fill_we         (fill_we),
-    .fill_qwe        (1'b0),
+    .fill_qwe        (fill_qwe),
     .fill_close      (fill_close),
     .fill_beat       (fill_beat),
     .fill_index      (fill_index),
@@ -69,25 +84,25 @@ module attn_slice_tb;
     .inj_field       (inj_field),
     .inj_bit         (inj_bit),
     .bank_rdata      (bank_rdata),
-    .lane_data       (288'd0),
-    .lane_key_valid  (1'b0),
-    .lane_val_valid  (1'b0),
-    .lane_beat       (2'd0),
-    .lane_pos_valid  (1'b0),
-    .lane_bank       (3'd0),
-    .lane_entry      (4'd0),
-    .lane_job_first  (1'b0),
-    .lane_job_last   (1'b0),
-    .lane_group_last (1'b0),
-    .lane_group      (3'd0),
-    .tol_score       (32'd0),
-    .tol_out         (32'd0),
+    .lane_data       (lane_data),
+    .lane_key_valid  (lane_key_valid),
+    .lane_val_valid  (lane_val_valid),
+    .lane_beat       (lane_beat),
+    .lane_pos_valid  (lane_pos_valid),
+    .lane_bank       (lane_bank),
+    .lane_entry      (lane_entry),
+    .lane_job_first  (lane_job_first),
+    .lane_job_last   (lane_job_last),
+    .lane_group_last (lane_group_last),
+    .lane_group      (lane_group),
+    .tol_score       (tol_score),
+    .tol_out         (tol_out),
     .score_flag      (score_flag),
     .score_flag_bank (score_flag_bank),
     .score_flag_group(score_flag_group),
     .out_flag        (out_flag),
     .out_flag_group  (out_flag_group),
-    .res_pull        (1'b0),
+    .res_pull        (res_pull),
     .res_word_valid  (res_word_valid),
     .res_word        (res_word),
     .out_loaded      (out_loaded),
@@ -611,10 +626,750 @@ module attn_slice_tb;
 
   // Lane outputs stay quiet with the lane idle
   always @(negedge clk) begin
-    if (checking && {score_flag, out_flag, res_word_valid, out_loaded, out_busy} !== 5'd0)
+    if (checking && test_name == "bank" && {score_flag, out_flag, res_word_valid, out_loaded, out_busy} !== 5'd0)
       fail($sformatf("lane output active with the lane idle: score_flag %b out_flag %b res_word_valid %b out_loaded %b out_busy %b",
                      score_flag, out_flag, res_word_valid, out_loaded, out_busy));
   end
+
+  // Lane jobs
+  // The bench stands in for the top on the lane ports: it plays the
+  // scheduler, the crossbar links of all eight banks and result collection
+  // for lane LANE, which computes head LANE of the reference.
+  localparam int LANE_JOBS = 6;
+  localparam int FLAG_DELAY = 1000;
+  localparam int BUSY_GUARD = 12;
+
+  int lane_index = 3;
+  bit lane_checking = 0;
+  bit lane_quiet = 0;
+
+  logic [7:0]   lane_query [LANE_JOBS][64];
+  logic [7:0]   lane_key [LANE_JOBS][1024][64];
+  logic [7:0]   lane_value [LANE_JOBS][1024][64];
+  logic [127:0] lane_checksum [LANE_JOBS][8][8][16];
+  logic [31:0]  lane_result [LANE_JOBS][32];
+  logic [63:0]  lane_score_expected [LANE_JOBS];
+  logic [7:0]   lane_out_expected [LANE_JOBS];
+  logic [63:0]  lane_score_seen [LANE_JOBS];
+  logic [7:0]   lane_out_seen [LANE_JOBS];
+  int           lane_length [LANE_JOBS];
+  logic [31:0]  lane_tol_score [LANE_JOBS];
+  logic [31:0]  lane_tol_out [LANE_JOBS];
+  bit           lane_armed [LANE_JOBS];
+  int           lane_field [LANE_JOBS];
+  int           lane_inj_beat [LANE_JOBS];
+  int           lane_inj_bit [LANE_JOBS];
+  int           lane_inj_position [LANE_JOBS];
+  bit           lane_query_late [LANE_JOBS];
+  int           lane_start_cycle [LANE_JOBS];
+  int           lane_job_count = 0;
+  int           lane_jobs_started = 0;
+
+  int lane_loaded = 0;
+  int lane_words_left = 0;
+  int lane_pull_wait = 0;
+  int lane_pull_percent = 100;
+  int lane_busy_seen = -1000;
+  int lane_words_checked = 0;
+  int lane_jobs_checked = 0;
+  int lane_flags_seen = 0;
+  logic [31:0] lane_word_queue [$];
+  logic [2:0]  pull_history = '0;
+
+  localparam int STYLE_MODERATE = 0;
+  localparam int STYLE_WIDE = 1;
+  localparam int STYLE_NAN = 2;
+  localparam int STYLE_PEAK = 3;
+
+  function automatic logic [7:0] draw_code(int low_exponent, int high_exponent);
+    logic [7:0] code;
+    if (rng_below(32) == 0)
+      return {rng_below(2) == 0, 4'd0, 3'(rng_below(8))};
+    code = {rng_below(2) == 0, 4'(low_exponent + rng_below(high_exponent - low_exponent + 1)), 3'(rng_below(8))};
+    if (code[6:0] == 7'h7F)
+      code[0] = 1'b0;
+    return code;
+  endfunction
+
+  // Loop bounds below are variables, not constants, so the simulator keeps
+  // the loops that draw numbers or copy wide words as loops. Unrolled, with
+  // the draws copied into every pass, the bench took over half an hour to
+  // compile.
+  int dimensions = 64;
+  int banks = 8;
+  int entries = 16;
+  int row_codes = 16;
+  int half_codes = 32;
+  int result_words = 32;
+  int slot_cycles = STEP_CYCLES;
+  int nan_codes = 4;
+
+  int lane_style [LANE_JOBS];
+
+  // Job data and its expected outcome
+  // Positions from L up to the end of the last group hold stale codes, as a
+  // bank holds there whatever an older job left.
+  function automatic void make_lane_job(int job);
+    int length, style, groups, low, high, peak;
+    int index, head, pos, dimension, bank, group, entry, part, count;
+    logic [31:0] inj_ctrl;
+    longint key_sums [64];
+    longint row;
+    logic [127:0] word;
+
+    length = lane_length[job];
+    style = lane_style[job];
+    groups = (length + 127) / 128;
+    low = 1 + rng_below(7);
+    high = low + rng_below(6);
+    peak = rng_below(length);
+
+    // Query of all heads
+    index = 0;
+    while (index < 8 * dimensions) begin
+      head = index / dimensions;
+      dimension = index % dimensions;
+      case (style)
+        STYLE_WIDE: yorkton_ref_pkg::query_code[head][dimension] = draw_code(0, 4);
+        STYLE_PEAK: yorkton_ref_pkg::query_code[head][dimension] = {1'b0, 4'(6 + rng_below(2)), 3'(rng_below(8))};
+        default: yorkton_ref_pkg::query_code[head][dimension] = draw_code(low, high);
+      endcase
+      index++;
+    end
+
+    // Keys and values
+    index = 0;
+    while (index < 128 * groups * dimensions) begin
+      pos = index / dimensions;
+      dimension = index % dimensions;
+      if (pos >= length) begin
+        yorkton_ref_pkg::key_code[pos][dimension] = 8'(rng_next());
+        yorkton_ref_pkg::value_code[pos][dimension] = 8'(rng_next());
+      end else if (style == STYLE_WIDE) begin
+        yorkton_ref_pkg::key_code[pos][dimension] = draw_code(0, 15);
+        yorkton_ref_pkg::value_code[pos][dimension] = draw_code(0, 15);
+      end else if (style == STYLE_PEAK && pos == peak) begin
+        yorkton_ref_pkg::key_code[pos][dimension] = {1'b0, 4'd7, 3'(rng_below(8))};
+        yorkton_ref_pkg::value_code[pos][dimension] = {1'b0, 4'(8 + rng_below(2)), 3'(rng_below(8))};
+      end else if (style == STYLE_PEAK) begin
+        yorkton_ref_pkg::key_code[pos][dimension] = draw_code(1, 4);
+        yorkton_ref_pkg::value_code[pos][dimension] = draw_code(5, 9);
+      end else begin
+        yorkton_ref_pkg::key_code[pos][dimension] = draw_code(low, high);
+        yorkton_ref_pkg::value_code[pos][dimension] = draw_code(1, 12);
+      end
+      index++;
+    end
+
+    // NaN codes
+    if (style == STYLE_NAN) begin
+      yorkton_ref_pkg::query_code[lane_index][rng_below(64)] = rng_below(2) == 0 ? 8'h7F : 8'hFF;
+      count = 0;
+      while (count < nan_codes) begin
+        pos = rng_below(length);
+        dimension = rng_below(64);
+        if (rng_below(2) == 0)
+          yorkton_ref_pkg::key_code[pos][dimension] = rng_below(2) == 0 ? 8'h7F : 8'hFF;
+        else
+          yorkton_ref_pkg::value_code[pos][dimension] = rng_below(2) == 0 ? 8'h7F : 8'hFF;
+        count++;
+      end
+    end
+
+    // Reference
+    inj_ctrl = {20'd0, 7'(lane_inj_bit[job]), 2'(lane_inj_beat[job]), 2'(lane_field[job]), lane_armed[job]};
+    yorkton_ref_pkg::ref_job(length, lane_tol_score[job], lane_tol_out[job], inj_ctrl,
+                             32'(lane_inj_position[job]));
+
+    // Copies for the link and the checks
+    dimension = 0;
+    while (dimension < dimensions) begin
+      lane_query[job][dimension] = yorkton_ref_pkg::query_code[lane_index][dimension];
+      dimension++;
+    end
+    index = 0;
+    while (index < 128 * groups * dimensions) begin
+      pos = index / dimensions;
+      dimension = index % dimensions;
+      lane_key[job][pos][dimension] = yorkton_ref_pkg::key_code[pos][dimension];
+      lane_value[job][pos][dimension] = yorkton_ref_pkg::value_code[pos][dimension];
+      index++;
+    end
+    index = 0;
+    while (index < result_words) begin
+      lane_result[job][index] = yorkton_ref_pkg::ref_result[index][32 * lane_index +: 32];
+      index++;
+    end
+    lane_score_expected[job] = yorkton_ref_pkg::ref_score_flags[lane_index];
+    lane_out_expected[job] = yorkton_ref_pkg::ref_out_flags[8 * lane_index +: 8];
+    lane_score_seen[job] = '0;
+    lane_out_seen[job] = '0;
+
+    // Checksum tiles as the fill of this job writes them
+    bank = 0;
+    while (bank < banks) begin
+      group = 0;
+      while (group < groups) begin
+        dimension = 0;
+        while (dimension < dimensions) begin
+          key_sums[dimension] = 0;
+          dimension++;
+        end
+        index = 0;
+        while (index < entries * dimensions) begin
+          pos = 128 * group + 8 * (index / dimensions) + bank;
+          dimension = index % dimensions;
+          if (pos < length)
+            key_sums[dimension] += yorkton_ref_pkg::decode_e4m3(lane_key[job][pos][dimension]);
+          index++;
+        end
+        entry = 0;
+        while (entry < entries) begin
+          pos = 128 * group + 8 * entry + bank;
+          row = 0;
+          dimension = 0;
+          while (pos < length && dimension < dimensions) begin
+            row += yorkton_ref_pkg::decode_e4m3(lane_value[job][pos][dimension]);
+            dimension++;
+          end
+          word[31:0] = 32'(row);
+          part = 0;
+          while (part < 4) begin
+            word[32 + 24 * part +: 24] = 24'(key_sums[4 * entry + part]);
+            part++;
+          end
+          lane_checksum[job][bank][group][entry] = word;
+          entry++;
+        end
+        group++;
+      end
+      bank++;
+    end
+  endfunction
+
+  // Jobs are only listed here. Their data is drawn when they run, from one
+  // place, because every call of the reference model is a copy of it.
+  function automatic void add_lane_job(int length, int style, logic [31:0] score_tolerance,
+                                       logic [31:0] out_tolerance);
+    add_armed_job(length, style, score_tolerance, out_tolerance, -1, 0, 0, 0);
+  endfunction
+
+  function automatic void add_armed_job(int length, int style, logic [31:0] score_tolerance,
+                                        logic [31:0] out_tolerance, int field, int beat, int bit_index,
+                                        int position);
+    int job;
+    job = lane_job_count++;
+    lane_length[job] = length;
+    lane_style[job] = style;
+    lane_tol_score[job] = score_tolerance;
+    lane_tol_out[job] = out_tolerance;
+    lane_armed[job] = field >= 0;
+    lane_field[job] = field >= 0 ? field : 0;
+    lane_inj_beat[job] = beat;
+    lane_inj_bit[job] = bit_index;
+    lane_inj_position[job] = position;
+    lane_query_late[job] = rng_below(2) == 1;
+  endfunction
+
+  // Key step, value step or empty slot
+  typedef struct {
+    bit valid;
+    int job;
+    int step;
+  } slot_t;
+
+  function automatic int slot_position(slot_t slot);
+    return 8 * (slot.step / 8) + ((lane_index - slot.step) & 7);
+  endfunction
+
+  function automatic logic [127:0] key_word(slot_t slot, int beat);
+    logic [127:0] word;
+    int pos;
+    int element;
+    pos = slot_position(slot);
+    element = 0;
+    while (element < row_codes) begin
+      word[8 * element +: 8] = lane_key[slot.job][pos][16 * beat + element];
+      element++;
+    end
+    if (lane_armed[slot.job] && lane_field[slot.job] == 0 && pos == lane_inj_position[slot.job]
+        && beat == lane_inj_beat[slot.job])
+      word[lane_inj_bit[slot.job]] = ~word[lane_inj_bit[slot.job]];
+    return word;
+  endfunction
+
+  function automatic logic [31:0] checksum_beat(slot_t slot, int beat);
+    logic [31:0] word;
+    int pos;
+    pos = slot_position(slot);
+    word = lane_checksum[slot.job][pos % 8][slot.step / 128][(slot.step / 8) % 16][32 * beat +: 32];
+    if (lane_armed[slot.job] && lane_field[slot.job] == 2 && pos == lane_inj_position[slot.job]
+        && beat == lane_inj_beat[slot.job] && lane_inj_bit[slot.job] < 32)
+      word[lane_inj_bit[slot.job]] = ~word[lane_inj_bit[slot.job]];
+    return word;
+  endfunction
+
+  function automatic logic [127:0] value_word(slot_t slot, int beat);
+    logic [127:0] word;
+    int pos;
+    int element;
+    pos = slot_position(slot);
+    element = 0;
+    while (element < row_codes) begin
+      word[8 * element +: 8] = lane_value[slot.job][pos][16 * beat + element];
+      element++;
+    end
+    if (lane_armed[slot.job] && lane_field[slot.job] == 1 && pos == lane_inj_position[slot.job]
+        && beat == lane_inj_beat[slot.job])
+      word[lane_inj_bit[slot.job]] = ~word[lane_inj_bit[slot.job]];
+    return word;
+  endfunction
+
+  function automatic logic [255:0] query_half(int job, int half);
+    logic [255:0] data;
+    int element;
+    element = 0;
+    while (element < half_codes) begin
+      data[8 * element +: 8] = lane_query[job][32 * half + element];
+      element++;
+    end
+    return data;
+  endfunction
+
+  // One cycle of a slot on the lane ports
+  task automatic drive_lane(slot_t key, slot_t value, int phase, int query_job, int query_half_now);
+    int beat;
+    bit beat_cycle;
+    @(negedge clk);
+    beat = phase / 4;
+    beat_cycle = phase % 4 == 0;
+    lane_beat = 2'(beat);
+    lane_key_valid = key.valid && beat_cycle;
+    lane_val_valid = value.valid && beat_cycle;
+    lane_pos_valid = key.valid && beat_cycle && slot_position(key) < lane_length[key.job];
+    lane_bank = key.valid ? 3'(lane_index - key.step) : 3'(lane_index);
+    lane_entry = key.valid ? 4'(key.step / 8) : 4'd0;
+    lane_group = key.valid ? 3'(key.step / 128) : 3'd0;
+    lane_job_first = key.valid && beat_cycle && key.step == 0;
+    lane_job_last = key.valid && beat_cycle && key.step == 128 * ((lane_length[key.job] + 127) / 128) - 1;
+    lane_group_last = key.valid && beat_cycle && key.step % 128 == 127;
+    if (key.valid && beat_cycle) begin
+      lane_data[127:0] = key_word(key, beat);
+      lane_data[287:256] = checksum_beat(key, beat);
+    end
+    if (value.valid && beat_cycle)
+      lane_data[255:128] = value_word(value, beat);
+    fill_qwe = query_half_now >= 0;
+    if (query_half_now >= 0) begin
+      fill_beat = 2'(query_half_now);
+      fill_data = query_half(query_job, query_half_now);
+    end
+  endtask
+
+  task automatic lane_idle(int cycles);
+    slot_t empty;
+    empty = '{valid: 0, job: 0, step: 0};
+    repeat (cycles) drive_lane(empty, empty, 1, 0, -1);
+  endtask
+
+  // Scheduler
+  // Slots are planned one ahead, so the job settings can change eight
+  // cycles before a job's first key beat, as the issue register does it, and
+  // a late query can land in the last cycles before that beat. A job's last
+  // group waits for the output buffer, as in the top.
+  int  plan_job;
+  int  plan_step;
+  bit  plan_norm;
+  bit  norm_in_flight;
+  int  gap_percent = 0;
+
+  function automatic slot_t plan_slot(int job_count);
+    slot_t slot;
+    int groups;
+    slot = '{valid: 0, job: 0, step: 0};
+    if (plan_norm) begin
+      plan_norm = 0;
+      norm_in_flight = 1;
+      return slot;
+    end
+    if (plan_job >= job_count)
+      return slot;
+    groups = (lane_length[plan_job] + 127) / 128;
+    if (plan_step % 128 == 0) begin
+      if (rng_below(100) < gap_percent)
+        return slot;
+      if (plan_step / 128 == groups - 1 && (norm_in_flight || cycle < lane_busy_seen + BUSY_GUARD))
+        return slot;
+    end
+    slot = '{valid: 1, job: plan_job, step: plan_step};
+    plan_step++;
+    if (plan_step == 128 * groups) begin
+      plan_job++;
+      plan_step = 0;
+      plan_norm = 1;
+    end
+    return slot;
+  endfunction
+
+  // Runs the jobs added since the last reset, or stops after stop_cycles
+  // and returns with the jobs still running
+  task automatic run_lane_jobs(int stop_cycles = -1);
+    slot_t line [$];
+    slot_t key;
+    slot_t next;
+    slot_t empty;
+    int start;
+    int early_job;
+    int early_phase [2];
+    int phase;
+
+    for (int job = 0; job < lane_job_count; job++)
+      make_lane_job(job);
+
+    empty = '{valid: 0, job: 0, step: 0};
+    line = {};
+    for (int slot = 0; slot < 8; slot++)
+      line.push_back(empty);
+    plan_job = 0;
+    plan_step = 0;
+    plan_norm = 0;
+    norm_in_flight = 0;
+    lane_jobs_started = 0;
+    lane_loaded = 0;
+    start = cycle;
+    early_job = -1;
+    lane_query_late[0] = 1;
+    next = empty;
+
+    while (lane_loaded < lane_job_count || plan_norm || lane_words_left > 0 || lane_word_queue.size() > 0) begin
+      int late_phase [2];
+      int query_job;
+      key = next;
+      next = plan_slot(lane_job_count);
+      line.push_back(key);
+
+      if (key.valid && key.step == 0) begin
+        lane_start_cycle[key.job] = cycle;
+        lane_jobs_started++;
+        if (key.job + 1 < lane_job_count && !lane_query_late[key.job + 1]) begin
+          early_job = key.job + 1;
+          early_phase[0] = 1 + rng_below(7);
+          early_phase[1] = 1 + rng_below(7);
+          if (early_phase[1] == early_phase[0])
+            early_phase[1] = early_phase[0] % 7 + 1;
+        end
+      end
+      late_phase[0] = 8 + rng_below(8);
+      late_phase[1] = 8 + rng_below(8);
+      if (late_phase[1] == late_phase[0])
+        late_phase[1] = late_phase[0] == 15 ? 14 : 15;
+
+      phase = 0;
+      while (phase < slot_cycles) begin
+        int half;
+        half = -1;
+        query_job = 0;
+        if (next.valid && next.step == 0 && lane_query_late[next.job]) begin
+          query_job = next.job;
+          if (phase == late_phase[0])
+            half = 0;
+          else if (phase == late_phase[1])
+            half = 1;
+        end else if (early_job >= 0 && key.valid && key.step == 0) begin
+          query_job = early_job;
+          if (phase == early_phase[0])
+            half = 0;
+          else if (phase == early_phase[1])
+            half = 1;
+        end
+        drive_lane(key, line[0], phase, query_job, half);
+        if (next.valid && next.step == 0 && phase == 8) begin
+          tol_score = lane_tol_score[next.job];
+          tol_out = lane_tol_out[next.job];
+          if (lane_armed[next.job]) begin
+            inj_field = 2'(lane_field[next.job]);
+            inj_bit = 7'(lane_inj_bit[next.job]);
+          end
+        end
+        phase++;
+      end
+      void'(line.pop_front());
+
+      if (stop_cycles >= 0 && cycle - start >= stop_cycles)
+        return;
+      if (cycle - start > 400000) begin
+        fail("lane jobs did not finish");
+        return;
+      end
+    end
+    lane_idle(FLAG_DELAY);
+    check_lane_flags();
+  endtask
+
+  // Lane runs
+  // run_lane_jobs has this process as its only caller, so that it and the
+  // reference model inside it are compiled once.
+  int  run_stop = -1;
+  bit  run_pending = 0;
+
+  initial forever begin
+    wait (run_pending);
+    run_lane_jobs(run_stop);
+    run_pending = 0;
+  end
+
+  task automatic run_lanes(int stop_cycles = -1);
+    run_stop = stop_cycles;
+    run_pending = 1;
+    wait (!run_pending);
+  endtask
+
+  function automatic void check_lane_flags();
+    for (int job = 0; job < lane_job_count; job++) begin
+      if (lane_score_seen[job] !== lane_score_expected[job])
+        fail($sformatf("job %0d (L %0d): score flags %h, expected %h", job, lane_length[job],
+                       lane_score_seen[job], lane_score_expected[job]));
+      if (lane_out_seen[job] !== lane_out_expected[job])
+        fail($sformatf("job %0d (L %0d): output flags %h, expected %h", job, lane_length[job],
+                       lane_out_seen[job], lane_out_expected[job]));
+      lane_jobs_checked++;
+    end
+    lane_job_count = 0;
+  endfunction
+
+  // The flags of a job come after its first 120 steps and before the next
+  // job's first 120 steps, so each flag is charged to the last job that
+  // started FLAG_DELAY cycles before it.
+  function automatic int flag_job();
+    int job;
+    job = -1;
+    for (int index = 0; index < lane_jobs_started; index++)
+      if (lane_start_cycle[index] <= cycle - FLAG_DELAY)
+        job = index;
+    return job;
+  endfunction
+
+  // Result collection and lane output checks
+  always @(negedge clk) begin
+    bit pulled;
+    if (lane_checking) begin
+      int job;
+      if (out_busy)
+        lane_busy_seen = cycle;
+      if (out_busy)
+        norm_in_flight = 0;
+
+      if (res_word_valid !== pull_history[1])
+        fail($sformatf("res_word_valid is %b, a pull two cycles before was %b", res_word_valid, pull_history[1]));
+      else if (res_word_valid) begin
+        logic [31:0] expected;
+        expected = lane_word_queue.pop_front();
+        lane_words_checked++;
+        if (res_word !== expected)
+          fail($sformatf("result word of job %0d is %h, expected %h", lane_loaded - 1, res_word, expected));
+      end
+
+      if (out_loaded === 1'b1) begin
+        if (lane_loaded >= lane_jobs_started || lane_words_left > 0)
+          fail($sformatf("out_loaded with %0d jobs loaded of %0d started and %0d words unsent",
+                         lane_loaded, lane_jobs_started, lane_words_left));
+        else begin
+          for (int word = 0; word < 32; word++)
+            lane_word_queue.push_back(lane_result[lane_loaded][word]);
+          lane_words_left = 32;
+          lane_pull_wait = 2 + rng_below(4);
+        end
+        lane_loaded++;
+      end else if (out_loaded !== 1'b0) begin
+        fail("out_loaded unknown");
+      end
+
+      if (lane_words_left > 0 && out_busy !== 1'b1)
+        fail($sformatf("out_busy low with %0d words unsent", lane_words_left));
+
+      if (score_flag === 1'b1) begin
+        job = flag_job();
+        lane_flags_seen++;
+        if (job < 0)
+          fail($sformatf("score flag of bank %0d group %0d with no job", score_flag_bank, score_flag_group));
+        else
+          lane_score_seen[job][8 * score_flag_bank + score_flag_group] = 1'b1;
+      end else if (score_flag !== 1'b0)
+        fail("score_flag unknown");
+      if (out_flag === 1'b1) begin
+        job = flag_job();
+        lane_flags_seen++;
+        if (job < 0)
+          fail($sformatf("output flag of group %0d with no job", out_flag_group));
+        else
+          lane_out_seen[job][out_flag_group] = 1'b1;
+      end else if (out_flag !== 1'b0)
+        fail("out_flag unknown");
+
+      pulled = 0;
+      if (lane_words_left > 0) begin
+        if (lane_pull_wait > 0)
+          lane_pull_wait--;
+        else if (rng_below(100) < lane_pull_percent) begin
+          pulled = 1;
+          lane_words_left--;
+        end
+      end
+      res_pull = pulled;
+    end else if (lane_quiet) begin
+      if ({score_flag, out_flag, res_word_valid, out_loaded, out_busy} !== 5'd0)
+        fail($sformatf("lane output active in or after a reset: score_flag %b out_flag %b res_word_valid %b out_loaded %b out_busy %b",
+                       score_flag, out_flag, res_word_valid, out_loaded, out_busy));
+    end
+    pull_history = {pull_history[1:0], res_pull};
+  end
+
+  // Reset in the middle of lane traffic: the lane outputs fall with the
+  // first edge of the reset and stay low until new jobs run.
+  task automatic lane_reset(int cycles);
+    slot_t empty;
+    empty = '{valid: 0, job: 0, step: 0};
+    @(negedge clk);
+    rst_n = 1'b0;
+    lane_checking = 0;
+    res_pull = 1'b0;
+    drive_lane(empty, empty, 1, 0, -1);
+    @(negedge clk);
+    lane_quiet = 1;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    lane_word_queue = {};
+    lane_words_left = 0;
+    lane_loaded = 0;
+    lane_jobs_started = 0;
+    lane_job_count = 0;
+    pull_history = '0;
+    lane_busy_seen = -1000;
+    reset_model();
+    clear_jobs();
+    lane_idle(16);
+    lane_quiet = 0;
+    lane_checking = 1;
+    resets_held++;
+  endtask
+
+  function automatic logic [31:0] draw_tol_out();
+    return rng_below(3) == 0 ? 32'(rng_below(3000)) : 32'd32768;
+  endfunction
+
+  function automatic int draw_length();
+    case (rng_below(6))
+      0: return 1 + rng_below(8);
+      1: return 120 + rng_below(16);
+      2: return 1 + rng_below(128);
+      3: return 129 + rng_below(200);
+      default: return 1 + rng_below(400);
+    endcase
+  endfunction
+
+  function automatic void add_random_job();
+    if (rng_below(3) == 0) begin
+      int length;
+      int field;
+      length = draw_length();
+      field = rng_below(3);
+      add_armed_job(length, STYLE_MODERATE, rng_below(2) == 0 ? 0 : 32'(rng_below(1 << 20)), 32'(rng_below(40000)),
+                    field, rng_below(4), rng_below(field == 2 ? 32 : 128), rng_below(length + 8));
+    end else begin
+      add_lane_job(draw_length(), rng_below(4), 0, draw_tol_out());
+    end
+  endfunction
+
+  // Lane tests
+  task automatic test_workload();
+    lane_pull_percent = 100;
+    add_lane_job(1024, STYLE_MODERATE, 0, 32768);
+    add_lane_job(512, STYLE_PEAK, 0, 32768);
+    add_lane_job(700, STYLE_WIDE, 0, 32768);
+    run_lanes();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_lengths();
+    int lengths [5] = '{1, 7, 129, 1000, 1024};
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 5; index++)
+        if ((index < 3) == (round == 0))
+          add_lane_job(lengths[index], index % 2 == 0 ? STYLE_MODERATE : STYLE_WIDE, 0, draw_tol_out());
+      run_lanes();
+    end
+  endtask
+
+  task automatic test_random();
+    for (int round = 0; round < 3; round++) begin
+      gap_percent = rng_below(40);
+      lane_pull_percent = 20 + rng_below(81);
+      repeat (2 + rng_below(3))
+        add_random_job();
+      run_lanes();
+    end
+  endtask
+
+  task automatic test_stalls();
+    gap_percent = 50;
+    lane_pull_percent = 3;
+    add_lane_job(1 + rng_below(100), STYLE_MODERATE, 0, draw_tol_out());
+    add_lane_job(1 + rng_below(100), STYLE_WIDE, 0, draw_tol_out());
+    add_lane_job(129 + rng_below(100), STYLE_MODERATE, 0, draw_tol_out());
+    add_lane_job(1 + rng_below(60), STYLE_PEAK, 0, draw_tol_out());
+    run_lanes();
+  endtask
+
+  task automatic test_inject();
+    lane_pull_percent = 60;
+    for (int round = 0; round < 3; round++) begin
+      for (int field = 0; field < 3; field++) begin
+        int length;
+        length = 40 + rng_below(200);
+        add_armed_job(length, STYLE_MODERATE, 32'(rng_below(1 << 16)), 32'(rng_below(8000)), field, rng_below(4),
+                      rng_below(field == 2 ? 32 : 128), rng_below(length));
+      end
+      run_lanes();
+    end
+  endtask
+
+  task automatic test_reset();
+    for (int round = 0; round < 4; round++) begin
+      repeat (2)
+        add_random_job();
+      lane_pull_percent = 30 + rng_below(71);
+      run_lanes(200 + rng_below(4000));
+      lane_reset(RESET_CYCLES + rng_below(9));
+    end
+    add_random_job();
+    add_random_job();
+    run_lanes();
+  endtask
+
+  task automatic test_handover();
+    lane_pull_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      for (int job = 0; job < 4; job++) begin
+        add_lane_job(job % 2 == 0 ? 128 + rng_below(3) : 1 + rng_below(130), STYLE_MODERATE,
+                     32'(rng_below(4)), draw_tol_out());
+        lane_query_late[lane_job_count - 1] = (job + round) % 2 == 1;
+      end
+      run_lanes();
+    end
+  endtask
+
+  task automatic start_lane_test();
+    lane_index = rng_below(8);
+    void'($value$plusargs("lane=%d", lane_index));
+    lane_checking = 1;
+  endtask
+
+  task automatic finish_lane_test();
+    $display("lane %0d: %0d jobs, %0d result words and %0d flags checked", lane_index, lane_jobs_checked,
+             lane_words_checked, lane_flags_seen);
+    if (lane_jobs_checked == 0 || lane_words_checked < 32 * lane_jobs_checked)
+      fail("too few lane jobs or result words were checked");
+  endtask
 
   // Clock
   initial begin
@@ -711,6 +1466,19 @@ module attn_slice_tb;
 
     case (test_name)
       "bank": test_bank();
+      "workload", "lengths", "random", "stalls", "inject", "reset", "handover": begin
+        start_lane_test();
+        case (test_name)
+          "workload": test_workload();
+          "lengths": test_lengths();
+          "random": test_random();
+          "stalls": test_stalls();
+          "inject": test_inject();
+          "reset": test_reset();
+          default: test_handover();
+        endcase
+        finish_lane_test();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     // The read-data checks run at the falling edge at which the test ends, so
