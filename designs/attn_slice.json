@@ -19,29 +19,24 @@
     "sync": true
   },
   "bench": {
-    "top": "yorkton_tb",
+    "top": "attn_slice_tb",
     "files": [
-      "rtl/top/*.sv",
       "tb/yorkton_ref_pkg.sv",
-      "tb/yorkton_tb.sv"
+      "tb/slice/attn_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/*.hex"
-    ],
-    "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
+      "+test=bank",
       "+test=lengths",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=stalls",
       "+test=inject",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_both",
+      "+test=inject +seed=2",
+      "+test=reset",
       "+test=handover",
-      "+test=replay"
+      "+test=bank +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,12 +14,6 @@ sdc = ["constraints/attn_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/attn_slice.shift.sdc"]
 
-[[extra_bench]]
-top = "attn_slice_tb"
-files = ["tb/slice/attn_slice_tb.sv"]
-plusargs = ["+test=bank"]
-timescale = "1ns/1ps"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
