@@ -36,6 +36,7 @@
       "+test=inject +seed=2",
       "+test=reset",
       "+test=handover",
+      "+test=tolerance",
       "+test=bank +seed=2"
     ],
     "timescale": "1ns/1ps"

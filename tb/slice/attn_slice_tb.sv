@@ -1358,6 +1358,24 @@ module attn_slice_tb;
     end
   endtask
 
+  // Jobs of two or more groups whose output tolerance alternates between 0
+  // and 0.5, with gaps at most group starts. A gap leaves the value slot
+  // after a group's last step empty, and the group's output check must still
+  // run and be charged to the right job.
+  task automatic test_tolerance();
+    gap_percent = 70;
+    lane_pull_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      for (int job = 0; job < 3; job++) begin
+        int length;
+        length = 129 + rng_below(500);
+        add_armed_job(length, STYLE_MODERATE, 32'(rng_below(1 << 16)), (job + round) % 2 == 0 ? 32'd0 : 32'd32768,
+                      1, rng_below(4), rng_below(128), rng_below(length));
+      end
+      run_lanes();
+    end
+  endtask
+
   task automatic start_lane_test();
     lane_index = rng_below(8);
     void'($value$plusargs("lane=%d", lane_index));
@@ -1466,7 +1484,7 @@ module attn_slice_tb;
 
     case (test_name)
       "bank": test_bank();
-      "workload", "lengths", "random", "stalls", "inject", "reset", "handover": begin
+      "workload", "lengths", "random", "stalls", "inject", "reset", "handover", "tolerance": begin
         start_lane_test();
         case (test_name)
           "workload": test_workload();
@@ -1475,6 +1493,7 @@ module attn_slice_tb;
           "stalls": test_stalls();
           "inject": test_inject();
           "reset": test_reset();
+          "tolerance": test_tolerance();
           default: test_handover();
         endcase
         finish_lane_test();
