@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Self-checking bench of attn_slice, driven at the slice ports (+test=NAME, +seed=N)
+// Slice bench: the bank and one lane of attn_slice, checked at its ports
 module attn_slice_tb;
 
   localparam int LANE_WIDTH = attn_config::LANE_WIDTH;
@@ -632,9 +632,9 @@ module attn_slice_tb;
   end
 
   // Lane jobs
-  // The bench stands in for the top on the lane ports: it plays the
-  // scheduler, the crossbar links of all eight banks and result collection
-  // for lane LANE, which computes head LANE of the reference.
+  // The bench stands in for the top on the lane ports. It plays the
+  // scheduler, the crossbar links of all eight banks and the result
+  // collection of lane lane_index, which computes that head of the reference.
   localparam int LANE_JOBS = 6;
   localparam int FLAG_DELAY = 1000;
   localparam int BUSY_GUARD = 12;
