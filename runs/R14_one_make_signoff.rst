@@ -85,5 +85,7 @@ of the same layout it failed only on ``levels`` (s17).
 What was not run
 ----------------
 
-``make signoff`` does not build the hand-off views, and the top's release
-run was not repeated (see above).
+``make signoff`` does not build the hand-off views. ``make handoff`` then
+built them from the same build, and its check passed (``PASS handoff:
+attn_slice and yorkton_attn views, eight slice instances, bank path tables
+at SS and FF``). The top's release run was not repeated (see above).
