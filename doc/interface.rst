@@ -234,8 +234,8 @@ lane_job_first     in  1     first key step of a job: take the second query
 lane_job_last      in  1     last key step of a job
 lane_group_last    in  1     last key step of a tile group
 lane_group         in  3     job-relative group of the key step
-tol_score          in  32    static per job, sampled with lane_job_first
-tol_out            in  32    static per job, sampled with lane_job_first
+tol_score          in  32    per job, see `Job settings`_
+tol_out            in  32    per job, see `Job settings`_
 score_flag         out 1     one-cycle flag of a score check
 score_flag_bank    out 3
 score_flag_group   out 3
@@ -248,21 +248,192 @@ out_loaded         out 1     one-cycle pulse: the output buffer now holds 32 new
 out_busy           out 1     output buffer holds unsent words or is being loaded
 ================== === ===== ====================================================
 
-The lane control inputs (lane_*) belong to the key step, are the same for the
-four beats of a step, and arrive with the link beats at edge 8. The value side
-needs no control beyond ``lane_val_valid`` and ``lane_beat``: the lane's
-eight-step queue carries each key step's markers to its value step, and the
-step after a job's last value step is its normalization step.
+Steps and link beats
+~~~~~~~~~~~~~~~~~~~~
+
+The top runs a step every S = 64/W cycles (16 at the W = 4 of this build, see
+CONFIG) and gives it four link beats, one every S/4 cycles. A beat cycle is a
+cycle in which a beat is at the slice ports. The read of a beat and its lane
+control inputs leave the scheduler at edge 0, and the beat and its control are
+at the ports seven cycles later, so the lane takes them at edge 8. Cycle counts
+in this section are between the cycles in which the signals are at the slice
+ports.
+
+================= ==============================================================
+input             at the slice ports
+================= ==============================================================
+lane_key_valid    high in the four beat cycles of a key step, low otherwise
+lane_val_valid    high in the four beat cycles of a value step, low otherwise
+lane_pos_valid    high with lane_key_valid when the position is below L
+lane_job_first    high with lane_key_valid in the job's first key step
+lane_job_last     high with lane_key_valid in the job's last key step
+lane_group_last   high with lane_key_valid in the last key step of a group
+lane_beat         k from the cycle of beat k for S/4 cycles, in empty steps too
+lane_bank         held for S cycles from the step's first beat cycle, and n in
+                  an empty step (slice n holds lane n)
+lane_entry        held like lane_bank, and 0 in an empty step
+lane_group        held like lane_bank, and 0 in an empty step
+lane_data         changes only in beat cycles (see below)
+================= ==============================================================
+
+The lane looks at these inputs only in cycles with ``lane_key_valid`` or
+``lane_val_valid``. The top keeps the markers the same in the four beats of a
+step. The lane takes ``lane_job_first`` and ``lane_entry`` of beat 0 for the
+query copy and the checksum query, and the markers of beat 3 for the rest of
+the step.
+
+A value step comes exactly eight steps (8S cycles) after its key step, so its
+beats fall in the beat cycles of the key step, or empty step, that is at the
+ports by then. The value side needs no control beyond ``lane_val_valid`` and
+``lane_beat``. The lane's eight-step queue, which carries each key step's
+markers to its value step, relies on this lag. The step after a job's last value
+step is its normalization step.
+
+The key and checksum fields of ``lane_data`` come from the read-data port
+register of the bank that ``lane_bank`` names, and the value field from that of
+the value step's bank. All banks read in the same beats, so ``lane_data``
+changes only in beat cycles and holds between them. In a beat without a read of
+a field, the field shows its bank's last read data. Within a step that is the
+previous beat's value, but not in the first beat of a step, when a change of
+rotation moves the source to another bank (an empty step has rotation 0).
+The lane loads the key and checksum fields only with ``lane_key_valid`` and the
+value field only with ``lane_val_valid``, so it depends on neither property.
+
+A position at or past L has ``lane_pos_valid`` low. The banks read its entry
+all the same, so the link carries what the entry holds: the key and value words
+left by an earlier job (undefined if the entry was never written), and the
+tile's checksum word for the entry, with VS_j of zero and the tile's key sums in
+beats 1 to 3. The lane leaves the score and the value of such a position out of
+m, l, o, c and the tile's score sum. It still uses the key sums, because the
+score check needs those of every entry of the tile.
+
+Job settings
+~~~~~~~~~~~~
+
+``tol_score``, ``tol_out``, ``inj_field`` and ``inj_bit`` change at edge 0 of a
+job's first key beat, eight edges before the lane takes that beat, so they are
+at the ports seven cycles before it. The top holds them until the same edge of
+the next job's first key beat, which comes at least 129 steps later. An unarmed
+job leaves ``inj_field`` and ``inj_bit`` as they were, because value reads of
+the job before may still carry a flip. The slice samples the settings as
+follows.
+
+==================== ============================================================
+input                sampled by the slice
+==================== ============================================================
+tol_score            once per job, S + 4 cycles (20 at W = 4) after the job's
+                     first key beat, as that step's score enters the score check
+tol_out              once per job, one cycle after the job's first value beat,
+                     8S + 1 cycles after its first key beat. The output check
+                     of each group keeps that value from the group's last value
+                     step on.
+inj_field, inj_bit   in each read with ``rd_inject``, two cycles after
+                     ``rd_inject`` is at the ports (edge 3)
+==================== ============================================================
+
+Both tolerance samples fall inside the hold window, and the lane keeps copies.
+A job's checks can therefore end after the next job's settings have arrived and
+still use the tolerances of their job. This happens to the output check of
+a job's last group, which ends in the normalization pass. The top starts an
+armed job only after every injected read of the job before has loaded its
+read-data register, so a value flip eight steps after its key step still sees
+the setting of its job.
+
+Query
+~~~~~
 
 A job's query reaches the lane as two beats on the fill port (``fill_qwe``
 with ``fill_beat[0]`` at 0 for the low half and at 1 for the high half), which
 load a second query register. The lane copies that register when the job's
-first key beat arrives, and reads the high half directly in that cycle. Both
-halves must therefore reach the slice at least one cycle before the job's
-first key beat (``lane_key_valid`` with ``lane_job_first`` and ``lane_beat``
-at 0), and neither may come before the previous job's first key beat. A half
-that arrives in the cycle of the first key beat comes too late for its job.
+first key beat arrives, and reads the start of the low half directly in that
+cycle. Both halves must therefore reach the slice at least one cycle before the
+job's first key beat (``lane_key_valid`` with ``lane_job_first`` and
+``lane_beat`` at 0). A half that arrives in the cycle of the first key beat
+comes too late for its job.
 
-``tol_score``, ``tol_out``, ``inj_field`` and ``inj_bit`` are held by the top
-from the issue of a job's first key step until the issue of the next job's
-first key step, which is at least 129 steps later.
+The next job's halves may arrive from the cycle of that first key beat on. Such
+a half is loaded at the edge at which the lane copies the register, and the
+copy takes the old contents. The top keeps a wider gap. The fill path holds the
+next job's query beats back for 12 cycles after the scheduler reports the first
+key step, so they reach the slices at least 10 cycles after its first key beat.
+
+Tile groups
+~~~~~~~~~~~
+
+The top issues the first key read (``rd_key``) of a tile group at least 10
+cycles after the group's last ``fill_we`` at the slice ports, or after its
+``fill_close`` for a partial last group. This is the 12-cycle fill margin of
+the *Yorkton-ATTN specification* (Streaming rule), counted there from the
+acceptance of the last beat on the fill stream.
+
+The bank needs less. At a close it copies the tile's key sums once the last
+value beat has left its row-sum pipeline, and writes the tile's first checksum
+word in the next cycle without a checksum read. With the checksum macro
+otherwise idle, the first key read may therefore come 5 cycles after the last
+``fill_we`` of a full tile, or 4 cycles after a ``fill_close``, and each
+checksum read in between adds a cycle.
+
+The copy also waits until the bank has written out the previous tile (32 words,
+in cycles without a checksum read), and it must happen before the bank's next
+key beat is written. The fill path keeps the closes of a bank at least 80
+cycles apart for this.
+
+Flags
+~~~~~
+
+A lane checks the tile of bank b at its last visit, the key step with
+``lane_entry`` at 15 and ``lane_bank`` at b. It checks a tile group in the pass
+that reads the accumulators after the group's last value step. That pass is the
+next value step, or the normalization for a job's last group.
+
+========== =====================================================================
+flag       at the slice ports
+========== =====================================================================
+score_flag S/4 + 7 cycles (11 at W = 4) after the last key beat of the tile's
+           last visit
+out_flag   S + 3 cycles after the pass starts. The pass starts S/4 + 1 cycles
+           after the group's last value beat when the next value step follows
+           at once, and always for a job's last group, so the flag comes
+           S/4 + S + 4 cycles (24 at W = 4) after that beat. Otherwise it
+           starts one cycle after the next value step's first beat.
+========== =====================================================================
+
+Note that the output flag of a group whose successor waits for fill comes only
+when the successor's values arrive.
+
+Output buffer
+~~~~~~~~~~~~~
+
+============== ================================================================
+event          at the slice ports
+============== ================================================================
+out_busy rises S/4 + 1 cycles after a job's last value beat, as the
+               normalization starts
+out_loaded     S + 5 cycles after ``out_busy`` rises
+res_word_valid two cycles after each ``res_pull`` that finds a word
+out_busy falls in the cycle of the 32nd ``res_word_valid``
+============== ================================================================
+
+A ``res_pull`` finds a word if it comes in or after the cycle before
+``out_loaded`` and fewer than 32 pulls of that load came before it. A pull that
+finds no word is ignored. It gives no ``res_word_valid`` and changes nothing,
+and the top never raises one. The top sends one ``res_pull`` to all slices and
+counts 32 pulls for each ``out_loaded`` of slice 0, so every slice must load
+and send in the same cycles, which they do because they see the same steps.
+The top's first pull reaches the slices 5 cycles after ``out_loaded``. It pulls
+in consecutive cycles while its result FIFO has room, and leaves gaps when
+``res_ready`` holds the FIFO full.
+
+The top issues the first key step of a job's last tile group only when no
+normalization is in flight and ``out_busy`` is low in every slice. It sees
+``out_busy`` through two registers and decides in the last cycle of a slot, so
+the group's first key beat reaches the slices at least 12 cycles after the last
+cycle in which any ``out_busy`` was high. It counts a normalization as in
+flight from the empty step after the job's last key step until two cycles after
+``out_busy`` rises for it.
+
+The slice needs less. All words of a job must have been pulled before the next
+job's normalization loads the buffer, so the last ``res_pull`` of a job may come
+as late as S/4 + 4 cycles after the next job's last value beat. The top checks
+only at group starts, so its rule keeps the buffer empty for the whole last
+group.
