@@ -125,7 +125,10 @@ feed points. The top's worst point lies in ``u_slice_4``.
 The unit draws 414.4 mW at TT on the bench's workload run (run s15), of
 which 374.0 mW is the eight slices. The top's sign-off counts each slice at
 the power of its own run (46.74 mW, s14), since the top sees the slice as a
-macro. Within that, the slice's macro power of 28.6 mW is the sum of what
+macro. From commit 7c37e9d the slice's own run is the slice bench's
+workload (three jobs of 1,024, 512 and 700 positions), which gives 44.81
+mW (s21), so the top's figure will fall by about 15 mW once it is run
+again. Within that, the slice's macro power of 28.6 mW is the sum of what
 the fakeram Liberty gives for its five SRAMs (14.8 mW in the instance table
 of the slice's run) and the figures of the slice's sign-off configuration (3.0 mW for
 each ``fakeram_256x128`` and 1.8 mW for the ``fakeram_256x64``). The sign-off command adds both, so each SRAM counts
@@ -291,12 +294,19 @@ R13's own checks                            flat timing in four sessions, the ba
                                             copy SPEF
 port budget session (``make port-budgets``) the table above, on the routed layout of commit
                                             d9947ab
+s18, s19, sign-off by one ``make signoff``  SIGNOFF PASS at both levels, the same layouts and
+(R14, commit 6ee866e)                       figures as R13, every own check passed
+s20, slice release run (R14)                SIGNOFF FAIL on the mutant count alone, as s16
+s21, slice sign-off (R15, commit 7c37e9d)   SIGNOFF PASS with the slice bench as the slice's
+                                            own bench, 26 of 30 mutants, 44.81 mW
+s23, slice release run (R15)                SIGNOFF PASS, 29 checks
 =========================================== =====================================================
 
 Not run or not measured:
 
-* A release run that passes at the slice: the design is not signed off
-  for release (run record R13).
+* The top's sign-off and release runs at commit 7c37e9d, where the slice
+  bench became the slice's own bench and the slice's power moved to
+  44.81 mW (run record R15). The design is not signed off for release.
 * The hand-off views were checked for their contents (names, instances,
   a SPEF for each copy), not timed against each other or against flat
   timing. The top's timing views leave out path exceptions with

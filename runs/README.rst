@@ -6,8 +6,9 @@ ps; hold, overflow and DRC are given once the flow reaches the stage that
 measures them. Area is the core area of the level in um2. The record of each
 run that decided something is beside this file. ``signoff.csv`` holds the
 main figures of the last recorded sign-off run of each level, written by
-the sign-off command with ``--record`` (R13, runs s14 and s15, and again,
-unchanged, R14, runs s18 and s19); later runs are compared with it.
+the sign-off command with ``--record``: the slice's from R15 (run s21),
+the top's from R14 (run s19, the same figures as R13's s15). Later runs
+are compared with it.
 
 ===== ======== ============= ========= ======== ======= ===== ========= ===== ======== ======================================
 run   commit   level         stage     WNS      TNS     hold  overflow  DRC   area     decided
@@ -46,4 +47,6 @@ R13   d9947ab  yorkton_attn  release   +28.2    0       +9.9  none      0     34
 R14   6ee866e  attn_slice    sign-off  +22.2    0       +10.1 none      0     27,679   one make signoff, PASS, 28 checks (s18)
 R14   6ee866e  yorkton_attn  sign-off  +28.2    0       +9.9  none      0     349,888  one make signoff, PASS, 29 checks (s19)
 R14   6ee866e  attn_slice    release   +22.2    0       +10.1 none      0     27,679   FAIL on mutants alone, 24 of 30 (s20)
+R15   7c37e9d  attn_slice    sign-off  +22.2    0       +10.1 none      0     27,679   slice bench as own bench, PASS (s21)
+R15   7c37e9d  attn_slice    release   +22.2    0       +10.1 none      0     27,679   SIGNOFF PASS, 26 of 30 mutants (s23)
 ===== ======== ============= ========= ======== ======= ===== ========= ===== ======== ======================================
