@@ -1281,11 +1281,14 @@ module attn_slice_tb;
   endfunction
 
   // Lane tests
+  // The top bench's workload as one slice sees it: three full-context jobs
+  // back to back (moderate, wide, moderate scores), no fill gaps and results
+  // pulled at full rate, so the slice's power run carries the top's traffic
   task automatic test_workload();
+    gap_percent = 0;
     lane_pull_percent = 100;
-    add_lane_job(1024, STYLE_MODERATE, 0, 32768);
-    add_lane_job(512, STYLE_PEAK, 0, 32768);
-    add_lane_job(700, STYLE_WIDE, 0, 32768);
+    for (int job = 0; job < 3; job++)
+      add_lane_job(1024, job == 1 ? STYLE_WIDE : STYLE_MODERATE, 0, 32768);
     run_lanes();
     $display("FIGURE cycles %0d", cycle);
   endtask
