@@ -64,20 +64,39 @@ module slice_miter (
 );
 
   // free choices
-  (* anyseq *) logic          reset_choice;
-  (* anyseq *) logic          key_choice;
-  (* anyseq *) logic [13:0]   marker_choice;
-  (* anyseq *) logic [31:0]   tol_score_choice;
-  (* anyseq *) logic [31:0]   tol_out_choice;
-  (* anyseq *) logic [287:0]  lane_data_choice;
-  (* anyseq *) logic [17:0]   free_control_choice;
-  (* anyseq *) logic          fill_we_choice;
-  (* anyseq *) logic          fill_qwe_choice;
-  (* anyseq *) logic          fill_close_choice;
-  (* anyseq *) logic [1:0]    fill_beat_choice;
-  (* anyseq *) logic [6:0]    fill_index_choice;
-  (* anyseq *) logic [255:0]  fill_data_choice;
-  (* anyseq *) logic          res_pull_choice;
+  // One anyseq vector feeds every choice, because opt_merge -share_all merges
+  // anyseq cells of equal width into one signal.
+  (* anyseq *) logic [654:0] choices;
+
+  logic        reset_choice;
+  logic        key_choice;
+  logic [13:0] marker_choice;
+  logic [31:0] tol_score_choice;
+  logic [31:0] tol_out_choice;
+  logic [287:0] lane_data_choice;
+  logic [17:0] free_control_choice;
+  logic        fill_we_choice;
+  logic        fill_qwe_choice;
+  logic        fill_close_choice;
+  logic [1:0]  fill_beat_choice;
+  logic [6:0]  fill_index_choice;
+  logic [255:0] fill_data_choice;
+  logic        res_pull_choice;
+
+  assign reset_choice = choices[0];
+  assign key_choice = choices[1];
+  assign marker_choice = choices[15:2];
+  assign tol_score_choice = choices[47:16];
+  assign tol_out_choice = choices[79:48];
+  assign lane_data_choice = choices[367:80];
+  assign free_control_choice = choices[385:368];
+  assign fill_we_choice = choices[386];
+  assign fill_qwe_choice = choices[387];
+  assign fill_close_choice = choices[388];
+  assign fill_beat_choice = choices[390:389];
+  assign fill_index_choice = choices[397:391];
+  assign fill_data_choice = choices[653:398];
+  assign res_pull_choice = choices[654];
 
   slice_env u_env (
     .clk                     (clk),
