@@ -22,6 +22,15 @@ module mutant_103 (
   assign {reset_choice, fill_choice, query_choice, close_choice, read_choice, beat_choice,
           index_choice, read_index_choice, data_choice} = choices;
 
+  // The cover and the failing case look for traces of about 80 cycles, so
+  // they fill and read tile 0 alone, with no reset after power-up.
+`ifdef DIRECTED
+  always @(posedge clk) begin
+    assume (tracked_address == 8'd0 && reset_choice && !close_choice && index_choice == 7'd0);
+    assume (read_choice && read_index_choice == 7'd0);
+  end
+`endif
+
   logic         rst_n;
   logic         fill_we;
   logic         fill_qwe;
