@@ -1,7 +1,7 @@
 # Proofs of the slice's surviving mutants (formal/survivors)
 # Each job runs its proof and its failing case one after the other on one
 # thread; the job fails unless the proof passes and the failing case fails.
-SURVIVOR_JOBS := mutant_08 mutant_11 mutant_25 lemma_score lemma_checksum mutant_28
+SURVIVOR_JOBS := mutant_08 mutant_11 mutant_25 lemma_score lemma_checksum mutant_28 lemma_key_sums mutant_103
 FORMAL := $(BUILD)/formal
 FORMAL_INPUTS := $(wildcard formal/survivors/*.sv formal/survivors/*.ys) \
   $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/slice/*.sv) \
