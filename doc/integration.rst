@@ -12,7 +12,9 @@ Every measured figure here comes from the whole build of commit d9947ab
 from a clean checkout, recorded as R13: sign-off run s14 for the slice and
 s15 for the top, the release runs s16 and s17, and the project's own
 checks of that build. Later commits change no input of either level's
-layout.
+layout. The power and IR drop figures are from R16 (commit ebb7730, runs
+s24 and s25), where the slice's power run took the top's workload, and
+that run rebuilt the same layouts.
 
 Views
 -----
@@ -115,20 +117,19 @@ load fed at the middle of its M6 pin straps.
 ================================= ============== ============== ======
 figure                            VDD            VSS            run
 ================================= ============== ============== ======
-IR drop, top                      2.21%, 15.5 mV 1.78%, 12.5 mV s15
-IR drop, slice                    0.27%, 1.9 mV  0.28%, 2.0 mV  s14
+IR drop, top                      2.16%, 15.1 mV 1.74%, 12.2 mV s25
+IR drop, slice                    0.27%, 1.9 mV  0.28%, 1.9 mV  s24
 ================================= ============== ============== ======
 
 Both drops are static, of the 0.7 V supply, with ideal supplies at the
 feed points. The top's worst point lies in ``u_slice_4``.
 
-The unit draws 414.4 mW at TT on the bench's workload run (run s15), of
-which 374.0 mW is the eight slices. The top's sign-off counts each slice at
-the power of its own run (46.74 mW, s14), since the top sees the slice as a
-macro. From commit 7c37e9d the slice's own run is the slice bench's
-workload (three jobs of 1,024, 512 and 700 positions), which gives 44.81
-mW (s21), so the top's figure will fall by about 15 mW once it is run
-again. Within that, the slice's macro power of 28.6 mW is the sum of what
+The unit draws 406.3 mW at TT on the bench's workload run (run s25), of
+which 365.8 mW is the eight slices. The top's sign-off counts each slice at
+the power of its own run (45.72 mW, s24), since the top sees the slice as a
+macro. The slice's own run is the slice bench's workload run, which gives
+one slice the top's workload (three back-to-back jobs of 1,024 positions)
+at its ports. Within that, the slice's macro power of 28.6 mW is the sum of what
 the fakeram Liberty gives for its five SRAMs (14.8 mW in the instance table
 of the slice's run) and the figures of the slice's sign-off configuration (3.0 mW for
 each ``fakeram_256x128`` and 1.8 mW for the ``fakeram_256x64``). The sign-off command adds both, so each SRAM counts
@@ -300,13 +301,15 @@ s20, slice release run (R14)                SIGNOFF FAIL on the mutant count alo
 s21, slice sign-off (R15, commit 7c37e9d)   SIGNOFF PASS with the slice bench as the slice's
                                             own bench, 26 of 30 mutants, 44.81 mW
 s23, slice release run (R15)                SIGNOFF PASS, 29 checks
+s24, s25, sign-off by one ``make signoff``  SIGNOFF PASS at both levels, the same layouts as
+(R16, commit ebb7730)                       R14, slice power from the top's workload at its
+                                            ports (45.72 mW), every own check passed
+s26, slice release run (R16)                SIGNOFF PASS, 29 checks
+s27, top release run (R16)                  SIGNOFF PASS, 30 checks, record 18 of 18
 =========================================== =====================================================
 
 Not run or not measured:
 
-* The top's sign-off and release runs at commit 7c37e9d, where the slice
-  bench became the slice's own bench and the slice's power moved to
-  44.81 mW (run record R15). The design is not signed off for release.
 * The hand-off views were checked for their contents (names, instances,
   a SPEF for each copy), not timed against each other or against flat
   timing. The top's timing views leave out path exceptions with

@@ -6,9 +6,8 @@ ps; hold, overflow and DRC are given once the flow reaches the stage that
 measures them. Area is the core area of the level in um2. The record of each
 run that decided something is beside this file. ``signoff.csv`` holds the
 main figures of the last recorded sign-off run of each level, written by
-the sign-off command with ``--record``: the slice's from R15 (run s21),
-the top's from R14 (run s19, the same figures as R13's s15). Later runs
-are compared with it.
+the sign-off command with ``--record``: both levels' from R16 (runs s24
+and s25). Later runs are compared with it.
 
 ===== ======== ============= ========= ======== ======= ===== ========= ===== ======== ======================================
 run   commit   level         stage     WNS      TNS     hold  overflow  DRC   area     decided
@@ -49,4 +48,8 @@ R14   6ee866e  yorkton_attn  sign-off  +28.2    0       +9.9  none      0     34
 R14   6ee866e  attn_slice    release   +22.2    0       +10.1 none      0     27,679   FAIL on mutants alone, 24 of 30 (s20)
 R15   7c37e9d  attn_slice    sign-off  +22.2    0       +10.1 none      0     27,679   slice bench as own bench, PASS (s21)
 R15   7c37e9d  attn_slice    release   +22.2    0       +10.1 none      0     27,679   SIGNOFF PASS, 26 of 30 mutants (s23)
+R16   ebb7730  attn_slice    sign-off  +22.2    0       +10.1 none      0     27,679   top's workload at the ports, PASS (s24)
+R16   ebb7730  yorkton_attn  sign-off  +28.2    0       +9.9  none      0     349,888  406.3 mW, PASS, 29 checks (s25)
+R16   ebb7730  attn_slice    release   +22.2    0       +10.1 none      0     27,679   SIGNOFF PASS, 29 checks (s26)
+R16   ebb7730  yorkton_attn  release   +28.2    0       +9.9  none      0     349,888  SIGNOFF PASS, 30 checks (s27)
 ===== ======== ============= ========= ======== ======= ===== ========= ===== ======== ======================================

@@ -1,5 +1,5 @@
 name,figure,value
-attn_slice,bench_cycles,38155
+attn_slice,bench_cycles,50443
 attn_slice,cell_area_um2,11431.9
 attn_slice,core_area_um2,27678.6
 attn_slice,die_area_um2,28432.5
@@ -8,7 +8,7 @@ attn_slice,exceptions,6
 attn_slice,hold_slack_ns,0.010132
 attn_slice,max_delays_ns,0.952
 attn_slice,period_ns,0.952
-attn_slice,power_mw,44.8143
+attn_slice,power_mw,45.7216
 attn_slice,setup_slack_ns,0.022202
 attn_slice,synth_cells,56816
 attn_slice,timed_endpoints,76593
@@ -24,7 +24,7 @@ yorkton_attn,exceptions,15
 yorkton_attn,hold_slack_ns,0.009897
 yorkton_attn,max_delays_ns,31.904
 yorkton_attn,period_ns,0.952
-yorkton_attn,power_mw,414.429
+yorkton_attn,power_mw,406.251
 yorkton_attn,setup_slack_ns,0.028175
 yorkton_attn,synth_cells,45040
 yorkton_attn,timed_endpoints,102576
