@@ -75,11 +75,14 @@ with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid. These must stay stable
 until ``reg_ack`` has been high. ``reg_ack`` is high for exactly one cycle;
 ``reg_rdata`` is valid in that cycle (zero for a write). The master lowers
 ``reg_req`` after ``reg_ack``; a new access starts only after ``reg_req`` has
-been low for at least one cycle. An access takes five ``reg_clk``
-cycles from the edge that takes the request to the cycle of ``reg_ack``, and
-back-to-back accesses start every seven. Addresses with bits 1 to 0 not
-zero, and unlisted addresses, read as
-zero and ignore writes.
+been low for at least one cycle. An access takes five ``reg_clk`` cycles from
+the edge that takes the request to the cycle of ``reg_ack``, and back-to-back
+accesses start every seven. Right after a reset it takes longer, because the
+register side leaves reset through its two-stage synchronizers: an access that
+starts at the first ``reg_clk`` edge after ``reg_rst_n`` or ``rst_n`` is
+released takes seven cycles, one that starts at the second edge takes six, and
+from the third edge on an access takes five. Addresses with bits 1 to 0 not
+zero, and unlisted addresses, read as zero and ignore writes.
 
 Registers
 ---------
@@ -90,7 +93,8 @@ All registers live in the core domain and are cleared by the core reset.
 address  name         kind  fields
 ======== ============ ===== ====================================================
 0x00     ID           RO    0x5941_0001
-0x04     CTRL         WO    bit 0 START, bit 1 CLEAR_FLAGS, bit 2 CLEAR_STATUS
+0x04     CTRL         WO    bit 0 START, bit 1 CLEAR_FLAGS, bit 2 CLEAR_STATUS;
+                            reads as zero
 0x08     STATUS       RO    bit 0 BUSY, bits 3 to 1 QUEUED (0 to 4),
                             bit 4 NAN_SEEN, bit 5 START_DROPPED, bit 6 LEN_ERROR
 0x0C     LEN          RW    bits 10 to 0, context length L for the next START
@@ -112,14 +116,27 @@ address  name         kind  fields
 * START copies LEN, TOL_SCORE, TOL_OUT and, if INJ_CTRL.ARM is set, the
   injection setting into the job queue, then clears ARM. A START with LEN of 0
   or above 1,024 is dropped and sets LEN_ERROR. A START with four jobs in the
-  queue is dropped and sets START_DROPPED. Both set IRQ_STATUS.ERROR.
+  queue is dropped and sets START_DROPPED. Both set IRQ_STATUS.ERROR. A
+  dropped START copies nothing and leaves ARM set.
 * BUSY is high while any job is queued, filling, computing or sending results.
-* NAN_SEEN is set when a query or position beat holds a NaN code.
+  QUEUED counts the jobs that hold a queue entry, from START to the DONE that
+  frees it, whether they are waiting, filling, computing or sending results.
+* NAN_SEEN is set when a query or position beat that holds a NaN code is
+  written to the lanes or banks. The fill path can hold an accepted beat for
+  thousands of cycles (specification, *Streaming rule*), so a CLEAR_STATUS
+  between its acceptance and its write leaves NAN_SEEN set.
 * CLEAR_STATUS clears NAN_SEEN, START_DROPPED and LEN_ERROR. CLEAR_FLAGS
   clears the flag bitmaps. A flag set in the same cycle as a clear stays set.
+  The clears act one cycle after START, so a CTRL write with START and
+  CLEAR_STATUS also clears the LEN_ERROR or START_DROPPED of that START,
+  while its IRQ_STATUS.ERROR stays set.
 * The flag bitmaps are sticky: a bit is set when lane n flags the tile of
-  bank b in job-relative group g (score) or the group g (output). Setting any
-  bit sets IRQ_STATUS.SCORE or IRQ_STATUS.OUTPUT.
+  bank b in job-relative group g (score) or the group g (output). Every flag
+  sets IRQ_STATUS.SCORE or IRQ_STATUS.OUTPUT, also when its bit is already
+  set. The bitmaps collect the flags of every job since the last CLEAR_FLAGS.
+  The next job computes while a job's results drain, so at a job's DONE they
+  can already hold flags of the next job (at W = 16, its score flags), and a
+  CLEAR_FLAGS written at that DONE erases those too.
 * ``reg_irq`` is high while ``IRQ_STATUS & IRQ_EN`` is not zero, seen through
   a synchronizer, so it follows a change by two or three ``reg_clk`` cycles.
 
@@ -132,11 +149,13 @@ Error injection
 With ARM set at START, the job's bank ``INJ_POS mod 8`` flips bit BIT of the
 read data of the entry of position INJ_POS, in the field FIELD and link beat
 BEAT, every time it reads that entry for the job (eight times, once for each
-lane). For the checksum field BIT must be below 32 (bit BIT of link beat BEAT,
-that is bit 32*BEAT + BIT of the entry's checksum word). The stored data is not
-changed. A flipped key bit shows as a score flag of that tile in each lane
-whose score changes by more than TOL_SCORE; a flipped value bit or row-sum bit
-shows as an output flag of that group. Any other effect is a fault.
+lane). For a key or value, bit BIT of link beat BEAT is bit ``BIT mod 8`` of
+dimension ``16*BEAT + floor(BIT/8)``. For the checksum field BIT must be below
+32 (bit BIT of link beat BEAT, that is bit 32*BEAT + BIT of the entry's
+checksum word). The stored data is not changed. A flipped key bit shows as a
+score flag of that tile in each lane whose score changes by more than
+TOL_SCORE; a flipped value bit or row-sum bit shows as an output flag of that
+group. Any other effect is a fault.
 
 Outcomes where requests meet
 ----------------------------
@@ -152,6 +171,9 @@ Outcomes where requests meet
   lanes' output buffers are empty.
 * A flag set and CLEAR_FLAGS in the same cycle: the flag stays set.
 * Two flags in the same cycle: both are recorded.
+* A START that meets the DONE which frees an entry of a full queue: the START
+  is either queued or dropped with START_DROPPED; the order is free, since the
+  core cycle at which a START acts is not visible at the ports.
 
 Resets
 ------
@@ -164,7 +186,10 @@ rst_n        32 clk cycles      clears the core: job queue, fill path, scheduler
                                 fall at once and stay low for at least 8 clk cycles
                                 after release
 reg_rst_n    4 reg_clk cycles   clears the register-port side of the handshake;
-                                reg_ack falls at once; registers keep their values
+                                reg_ack falls at once; reg_irq falls at the first
+                                reg_clk edge of the reset, stays low, and follows
+                                IRQ_STATUS & IRQ_EN again from the fourth reg_clk
+                                edge after release; registers keep their values
 both         the longer of both everything
 ============ ================== ==========================================================
 
@@ -188,8 +213,9 @@ An access that a reset interrupts:
   affected.
 
 An access in the first ``reg_clk`` cycle after ``reg_rst_n`` is released is
-served. A START written in the first cycles after ``rst_n`` is released takes
-effect once the register-side handshake sees the core out of reset.
+served, in seven cycles (*Register port*). A START written in the first cycles
+after ``rst_n`` is released takes effect once the register-side handshake sees
+the core out of reset.
 
 Slice ports
 -----------

@@ -66,12 +66,21 @@ Streaming rule
 
 Fill and compute overlap. Slots are numbered globally (job after job), and the
 fill path may write global group g only while ``g <= c + 2``, where c is the
-global group that compute is working on (or will start next). So fill runs at
-most two tile groups ahead of compute. ``fill_ready`` falls only when the next
-beat would break this rule, when the job queue holds no job that still needs
-fill data, or, for query beats, when the lanes still hold the previous job's
-query in their second query register (the lanes take it at the start of that
-job's compute).
+global group that compute is working on (or will start next). c moves on as
+the scheduler issues the group's last key step, so fill may write group c + 3
+during that step. So fill runs at most two tile groups ahead of compute. A
+beat is also held back, if it is a query beat, while the lanes still hold the
+previous job's query in their second query register (the lanes take it at the
+start of that job's compute). ``fill_ready`` is low while the job queue holds
+no job that still needs fill data.
+
+The fill path holds up to two accepted beats that it may not yet write, so
+``fill_ready`` falls two beats after the first beat held back. With
+``fill_valid`` always high at W = 4, for example, the first run of accepted
+beats is 1,554: the 16 query beats, three groups of 512 and two beats of the
+fourth group. Each later run ends two beats into a group, and two query beats
+of the next job can be taken while the lanes still hold the previous job's
+query.
 
 Compute of a tile group starts when every position of the group has been
 accepted, or when the job's last position has been accepted, and at least
@@ -191,7 +200,8 @@ computed from the write data as it arrives:
 * ``KS[d] = sum of K_d`` over the tile's positions written in this job, as a
   24-bit two's-complement integer in units of 2^-9.
 * ``VS_j = sum over d of V_d`` for entry j, as a 32-bit two's-complement
-  integer in units of 2^-9 (25 bits are used).
+  integer in units of 2^-9. The sums need 25 bits, and the lane uses all
+  32, so a flip of bits 25 to 31 is flagged too.
 
 An E4M3 value is a multiple of 2^-9 below 2^9 in magnitude, so both sums are
 exact. Entry j of the tile has a 128-bit checksum word at macro addresses
