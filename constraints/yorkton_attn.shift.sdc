@@ -29,11 +29,26 @@ set_input_delay {*}$core_edge -min 0 $test_inputs
 set_input_delay {*}$reg_edge -max 5000 -add_delay $test_inputs
 set_input_delay {*}$reg_edge -min 0 -add_delay $test_inputs
 
-# Reset in test mode
-# test_mode hands rst_n through the synchronizers' bypass to every register,
-# so scan controls it as it controls scan_en. The slice's rst_n budget gives
-# the slice half the period from the mean clock arrival; the top takes the
-# same edge and the other half, with hold timed as at the slice's pin.
+# Resets in test mode
+# test_mode hands rst_n and reg_rst_n through the synchronizers' bypass to
+# the registers behind them, so scan controls both as it controls scan_en.
+# Each reaches registers of both clocks, so each takes a delay on each, and
+# hold is timed. The slice's rst_n budget gives the slice half the period from
+# the mean clock arrival; the top takes the same edge and the other half, and
+# reg_rst_n gets the register port's half.
 set share_reset 0.50
-set_input_delay {*}$core_edge -max [expr {round($core_period * (1 - $share_reset))}] [get_ports rst_n]
-set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+set reset_delay [expr {round($core_period * (1 - $share_reset))}]
+set_input_delay {*}$core_edge -max $reset_delay $reset_inputs
+set_input_delay {*}$core_edge -min 0 $reset_inputs
+set_input_delay {*}$reg_edge -max $reset_delay -add_delay $reset_inputs
+set_input_delay {*}$reg_edge -min 0 -add_delay $reset_inputs
+
+# Reset gate on reg_ack
+# reg_rst_n also drops reg_ack through one gate. With half the period taken
+# on each side of that gate, by the reset's input delay and reg_ack's output
+# delay, one shift period leaves it no time, so the test program compares
+# reg_ack one cycle after it changes reg_rst_n and the path gets two periods.
+# This overrides the bound between the clocks for the same path. Hold stays
+# timed.
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] [expr {2 * $core_period}]

@@ -200,8 +200,9 @@ Either reset can be asserted alone at any time:
   all, and jobs, streams and flags go on.
 
 The interface, *Resets*, gives the full rules. In test mode ``test_mode``
-bypasses the synchronizers and ``rst_n`` reaches every register directly,
-as a scan-controlled input (specification, *Timing constraints*).
+bypasses the synchronizers, so ``rst_n`` and ``reg_rst_n`` reach the
+registers behind them directly, as scan-controlled inputs (specification,
+*Timing constraints*).
 
 Scan
 ----
@@ -231,6 +232,19 @@ random bits through every chain of both levels and found every chain's
 latency equal to its count of scan flops (R13, 137,382 scan flops at the
 top). That simulation has no delays, so shift timing rests on the shift
 mode's margins above.
+
+The shift mode times ``scan_en``, ``test_mode``, ``rst_n`` and
+``reg_rst_n`` against both clocks, each with 5 ns of input delay and with
+hold, so the tester may drive them up to 5 ns after either clock's edge.
+Two rules bind the test program:
+
+* ``clk`` and ``reg_clk`` stay asynchronous in test mode. No chain crosses
+  them, and paths between them have no hold check, so a pattern must mask
+  every capture from one clock's registers into the other's.
+* ``reg_rst_n`` drops ``reg_ack`` through one gate, and the shift mode gives
+  that path two periods (specification, *Timing constraints*), so a pattern
+  that changes ``reg_rst_n`` compares ``reg_ack`` no earlier than the next
+  cycle.
 
 Port budgets
 ------------

@@ -44,7 +44,9 @@ Gaps are allowed anywhere on either stream.
 Port budgets: 430 ps on the fill stream and 380 ps on the result stream, in
 each direction, counted from the mean clock arrival at the registers; 5 ns in
 each direction on the register port. In ``func`` the scan enable and test mode
-are held at 0.
+are held at 0. In ``shift`` both clocks run at 10 ns, the scan ports take 5 ns
+in each direction against their chain's clock, and ``scan_en``,
+``test_mode``, ``rst_n`` and ``reg_rst_n`` take 5 ns against each clock.
 
 Fill stream
 ~~~~~~~~~~~

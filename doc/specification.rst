@@ -457,21 +457,28 @@ has no single-cycle meaning, and the table lists every one.
 =============================== ======= ============================================= ==============================================
 exception                       mode    paths                                         reason
 =============================== ======= ============================================= ==============================================
-``rst_n``: 952 ps, no clock     func    the clears of the ten reset synchronizers      the reset is asynchronous, lasts at least 32
-latency, no hold                        that take ``rst_n``, and the gates on          cycles and must close the streams in the cycle
-                                        ``fill_ready`` and ``res_valid``               in which it arrives; its release is
-                                                                                       synchronized
-``reg_rst_n``: 5,952 ps, no     both    the clears of its two synchronizers and the   as for ``rst_n``; the bound also holds
+``rst_n``: 952 ps, no clock     func    the clears of the ten reset synchronizers     the reset is asynchronous, lasts at least 32
+latency, no hold                        that take ``rst_n``, and the gates on         cycles and must close the streams in the cycle
+                                        ``fill_ready`` and ``res_valid``              in which it arrives; its release is
+                                                                                      synchronized
+``reg_rst_n``: 5,952 ps, no     func    the clears of its two synchronizers and the   as for ``rst_n``; the bound also holds
 clock latency, no hold                  gate on ``reg_ack``                           ``reg_ack``'s 5,000 ps output delay
-``clk`` to ``reg_clk`` and      both    the register handshake (request,              the data stays still until the far side
-back: one core period, no               acknowledge, address, write and read data)    answers, so only its settling is bounded;
-clock latency, no hold                  and the interrupt level                       the level signals pass two-stage
-                                                                                      synchronizers
+``reg_rst_n`` to ``reg_ack``:   shift   the gate on ``reg_ack``                       the reset's input delay and ``reg_ack``'s
+two periods (20,000 ps), no                                                           output delay take half the period each, so
+clock latency; hold timed                                                             the test program compares ``reg_ack`` one
+                                                                                      cycle after it changes ``reg_rst_n``
+``clk`` to ``reg_clk`` and      both    the register handshake (request,              the clocks are asynchronous in both modes; in
+back: one core period of the            acknowledge, address, write and read data)    ``func`` the data stays still until the far
+mode, no clock latency, no              and the interrupt level; in ``shift`` also    side answers, so only its settling is bounded,
+hold                                    the test controls and resets from their       and the level signals pass two-stage
+                                        delays on the other clock                     synchronizers; in ``shift`` no chain crosses
+                                                                                      the clocks, and each test control and reset
+                                                                                      is timed with hold on its own clock as well
 ``scan_in``: one period, no     func    each chain's first scan input                 the scan flop checks its scan input whatever
 hold                                                                                  its enable; functional operation never uses it
 ``scan_out``: one period, no    func    each chain's last register                    nothing captures ``scan_out`` in functional
 hold                                                                                  operation
-false through the slices'       func    a slice chain's end to the next slice or to a  only scan shift uses these links, and it times
+false through the slices'       func    a slice chain's end to the next slice or to a only scan shift uses these links, and it times
 ``scan_out`` pins (top)                 top register's scan input                     them at its own period; with ``scan_en`` at 0
                                                                                       no register selects them, and the equivalence
                                                                                       check at ``scan_en`` 0 covers the netlist
@@ -497,12 +504,14 @@ the mean or later (R13). Each stage of the flow also reads the constraints
 again once its parasitics are known, since the register that stands for the
 mean is chosen as they are read (R13).
 
-In test mode the synchronizers' bypass hands ``rst_n`` to every register, so
-the ``shift`` mode times ``rst_n`` as a scan-controlled input with an input
-delay of half the period, the same share that the slice's ``rst_n`` budget
-gives the slice. In ``func`` mode the bypass cell has no arc from ``rst_n``,
-and the slices take their reset from a synchronizer register in the top,
-which is an ordinary path inside ``clk``.
+In test mode the synchronizers' bypass hands ``rst_n`` and ``reg_rst_n``
+to the registers behind them, which lie on both clocks, so the ``shift`` mode
+times both resets as scan-controlled inputs with an input delay of half the
+period on each clock and with hold. Half the period is the share that the
+slice's ``rst_n`` budget gives the slice, and the register port's. In
+``func`` mode the bypass cell has no arc from either reset, and the slices
+take their reset from a synchronizer register in the top, which is an
+ordinary path inside ``clk``.
 
 Test
 ----

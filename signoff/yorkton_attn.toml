@@ -32,7 +32,7 @@ model = ["sim/fakeram_256x64.sv"]
 
 # rst_n in shift mode: test_mode hands it through the reset bypass to every
 # register, so it is a scan-controlled input there, on the same budget as
-# scan_en and test_mode
+# scan_en and test_mode (reg_rst_n has the register port's, the same)
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
@@ -78,7 +78,7 @@ reason = "held read data: the core loads it before raising its acknowledge, and 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
-reason = "the raw resets' assertion reaches the synchronous-reset registers through the synchronizers' clears and through the gates on fill_ready, res_valid and reg_ack; each reset lasts at least 32 cycles of its clock (interface, Resets), so a register that misses the first edge takes the reset on the next, and the release is synchronized"
+reason = "the raw resets' assertion reaches the synchronous-reset registers through the synchronizers' clears and through the gates on fill_ready, res_valid and reg_ack; rst_n lasts at least 32 clk cycles and reg_rst_n at least 4 reg_clk cycles (interface, Resets), so a register that misses the first edge takes the reset on the next, and the release is synchronized"
 
 [[crossing]]
 scheme = "static"
