@@ -57,6 +57,8 @@ set classes {
   output   "to an output port"
   crossing "between clk and reg_clk, under their set_max_delay bounds"
   reset    "from rst_n and reg_rst_n"
+  reg_rst  "from reg_rst_n"
+  rst_reg  "from rst_n to the reg_clk registers"
 }
 set searches(clk) [list [list -from $registers(clk) -to $registers(clk)]]
 set searches(reg_clk) [list [list -from $registers(reg_clk) -to $registers(reg_clk)]]
@@ -66,6 +68,20 @@ set searches(crossing) [list \
   [list -from [get_clocks clk] -to [get_clocks reg_clk]] \
   [list -from [get_clocks reg_clk] -to [get_clocks clk]]]
 set searches(reset) [list [list -from $reset_ports]]
+set searches(reg_rst) [list [list -from [get_ports reg_rst_n]]]
+set searches(rst_reg) [list [list -from [get_ports rst_n] -to $registers(reg_clk)]]
+
+# Endpoints of a class with a timed path of each check, counted in full
+proc class_endpoints {class min_max} {
+  set ends {}
+  foreach search $::searches($class) {
+    foreach end [find_timing_paths {*}$search -path_delay $min_max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $end endpoint]]
+    }
+  }
+  return [llength [lsort -unique $ends]]
+}
 
 # A search returns up to ten paths of each path group, so the rows of a class
 # are merged and cut to its ten worst.
@@ -98,7 +114,9 @@ if {[llength $unclocked_ports]} {
   lappend path_lines "data inputs without one, in no class: [join [fold_names $unclocked_ports] { }]"
 }
 lappend path_lines "registers and macros: [llength $registers(clk)] on clk, [llength $registers(reg_clk)] on reg_clk" \
-  "a path can be listed in two classes, such as rst_n to an output port, or a port delayed on one clock to a register on the other"
+  "a path can be listed in two classes, such as rst_n to an output port, or a port delayed on one clock to a register on the other" \
+  "endpoints with a timed path, setup and hold: reg_rst [class_endpoints reg_rst max] and\
+ [class_endpoints reg_rst min], rst_reg [class_endpoints rst_reg max] and [class_endpoints rst_reg min]"
 
 set tables 0
 foreach check {setup hold} {
