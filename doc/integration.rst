@@ -8,13 +8,14 @@ notes are for the team that places it in the cluster. The ports, registers
 and reset behaviour are defined in the *Yorkton-ATTN interface*, and the
 design itself in the *Yorkton-ATTN specification*.
 
-Every measured figure here comes from the whole build of commit d9947ab
-from a clean checkout, recorded as R13: sign-off run s14 for the slice and
-s15 for the top, the release runs s16 and s17, and the project's own
-checks of that build. Later commits change no input of either level's
-layout. The power and IR drop figures are from R16 (commit ebb7730, runs
-s24 and s25), where the slice's power run took the top's workload, and
-that run rebuilt the same layouts.
+The timing, power and IR drop figures here come from R17, the whole build
+of commit 0c20b50 from a clean checkout: sign-off run s28 for the slice,
+s29 for the top, and the project's own checks of that build. R17 laid the
+top out again for the shift mode's reset constraints, on the same
+floorplan, placement and scan chains. The slice's layout is the one of R13
+to R16, so figures marked R13 (commit d9947ab, runs s14 to s17) still hold
+for the slice, the floorplan and the chains. Later commits change no input
+of either level's layout.
 
 Views
 -----
@@ -117,16 +118,16 @@ load fed at the middle of its M6 pin straps.
 ================================= ============== ============== ======
 figure                            VDD            VSS            run
 ================================= ============== ============== ======
-IR drop, top                      2.16%, 15.1 mV 1.74%, 12.2 mV s25
-IR drop, slice                    0.27%, 1.9 mV  0.28%, 1.9 mV  s24
+IR drop, top                      2.16%, 15.1 mV 1.74%, 12.2 mV s29
+IR drop, slice                    0.27%, 1.9 mV  0.28%, 1.9 mV  s28
 ================================= ============== ============== ======
 
 Both drops are static, of the 0.7 V supply, with ideal supplies at the
 feed points. The top's worst point lies in ``u_slice_4``.
 
-The unit draws 406.3 mW at TT on the bench's workload run (run s25), of
+The unit draws 408.2 mW at TT on the bench's workload run (run s29), of
 which 365.8 mW is the eight slices. The top's sign-off counts each slice at
-the power of its own run (45.72 mW, s24), since the top sees the slice as a
+the power of its own run (45.72 mW, s28), since the top sees the slice as a
 macro. The slice's own run is the slice bench's workload run, which gives
 one slice the top's workload (three back-to-back jobs of 1,024 positions)
 at its ports. Within that, the slice's macro power of 28.6 mW is the sum of what
@@ -152,30 +153,30 @@ clocks run at 10 ns.
 =========================== ======== ====== ====== ====== =====
 clock                       period   SS     TT     FF     run
 =========================== ======== ====== ====== ====== =====
-``clk``                     952 ps   649 ps 478 ps 379 ps s15
-``reg_clk``                 10 ns    252 ps 183 ps 143 ps s15
-``clk`` inside the slice,   as above 274 ps 197 ps 154 ps s14
+``clk``                     952 ps   645 ps 476 ps 376 ps s29
+``reg_clk``                 10 ns    248 ps 180 ps 141 ps s29
+``clk`` inside the slice,   as above 274 ps 197 ps 154 ps s28
 from its own pin
 =========================== ======== ====== ====== ====== =====
 
 ============================ ============= ============= =====
 margin                       setup (SS)    hold (FF)     run
 ============================ ============= ============= =====
-top, functional mode         +28.2 ps      +9.9 ps       s15
-top, shift mode              +3,266.6 ps   +9.9 ps       s15
-slice, functional mode       +22.2 ps      +10.1 ps      s14
-flat, functional mode        +1.2 ps       +10.3 ps      R13
-flat, shift mode             +2,678.7 ps   +10.3 ps      R13
+top, functional mode         +46.2 ps      +9.9 ps       s29
+top, shift mode              +3,282.4 ps   +9.9 ps       s29
+slice, functional mode       +22.2 ps      +10.1 ps      s28
+flat, functional mode        +8.3 ps       +9.6 ps       R17
+flat, shift mode             +2,442.4 ps   +9.6 ps       R17
 ============================ ============= ============= =====
 
 Flat timing reads both routed netlists with the slice's parasitics under
-every copy. Its worst path and the top's are the same input,
-``fill_valid`` into the fill path's ``write_slot`` register, at +1.2 ps in
-flat timing and +28.2 ps at sign-off. The difference is the reference:
-flat timing takes the mean over every register, the slices' included, and
-the top's tree stage holds the slices' registers from 10 ps ahead of the
-top's mean to about 20 ps after it (specification, *Timing constraints*),
-so the flat mean lies later and the inputs have less time. The slice's
+every copy. Its worst path is the output ``res_data[82]`` at +8.3 ps,
+and the worst path of the top's own sign-off is the fill path's
+``write_slot`` into its skid buffer at +46.2 ps. The two differ in their
+reference: flat timing takes the mean clock arrival over
+every register, the slices' included, while the top's own sign-off takes it
+over the top's registers (specification, *Timing constraints*), so the
+port budgets count from a different edge in each. The slice's
 mean register latency from its clock pin is written beside each of its
 timing views (``attn_slice_CORNER.latency``), since the Liberty view
 carries no insertion delay.
@@ -308,7 +309,7 @@ R13's own checks                            flat timing in four sessions, the ba
                                             check failed on a seven-instance GDS and a missing
                                             copy SPEF
 port budget session (``make port-budgets``) the table above, on the routed layout of commit
-                                            d9947ab
+                                            0c20b50 (R17)
 s18, s19, sign-off by one ``make signoff``  SIGNOFF PASS at both levels, the same layouts and
 (R14, commit 6ee866e)                       figures as R13, every own check passed
 s20, slice release run (R14)                SIGNOFF FAIL on the mutant count alone, as s16
@@ -318,6 +319,12 @@ s23, slice release run (R15)                SIGNOFF PASS, 29 checks
 s24, s25, sign-off by one ``make signoff``  SIGNOFF PASS at both levels, the same layouts as
 (R16, commit ebb7730)                       R14, slice power from the top's workload at its
                                             ports (45.72 mW), every own check passed
+s28, s29, sign-off by one ``make signoff``  SIGNOFF PASS at both levels, the slice's layout as
+(R17, commit 0c20b50)                       before, the top laid out again for the shift
+                                            mode's reset constraints, every own check passed
+``make handoff`` (R17)                      every view above built again on R17's build, its
+                                            check passed, and it failed on the same two bad
+                                            inputs
 s26, slice release run (R16)                SIGNOFF PASS, 29 checks
 s27, top release run (R16)                  SIGNOFF PASS, 30 checks, record 18 of 18
 =========================================== =====================================================
@@ -333,6 +340,8 @@ Not run or not measured:
   specification asks for static drop only, and no decap cells are placed.
 * The SRAMs at any corner but typical, as above.
 * Full DRC and LVS. The rule deck ran on a sample of windows (715 of the
-  top's 3,572 in s15), and the kit has no LVS deck, so sign-off traced the
+  top's 3,572 in s29), and the kit has no LVS deck, so sign-off traced the
   metal to the cells' pins and extracted no devices.
+* The release runs on R17's build. They last passed on R16's build of
+  commit ebb7730, whose top had the earlier layout.
 * The monitor's connections to the cluster.

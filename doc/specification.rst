@@ -484,15 +484,16 @@ false through the slices'       func    a slice chain's end to the next slice or
                                                                                       check at ``scan_en`` 0 covers the netlist
 =============================== ======= ============================================= ==============================================
 
-The top's sign-off counts 41,356 of its 102,576 timed endpoints under an
-exception (R12), and the slice's 32 of 76,593. Most of the top's are the
-shift mode's test controls: ``scan_en`` and ``test_mode`` carry an input
-delay on each clock, and their paths into the ``clk`` registers from the
-``reg_clk``-relative delay fall under the bound between the clocks. That
-bound of one shift period is no tighter than the input delay on ``clk``,
-which times the same paths as well, so nothing is left untimed. The
-functional mode contributes the few hundred endpoints of the resets, the
-register handshake and the scan ports.
+The top's sign-off counts 41,307 of its 102,576 timed endpoints under an
+exception (R17), and the slice's 32 of 76,593. Most of the top's are the
+shift mode's test controls and resets: ``scan_en``, ``test_mode``,
+``rst_n`` and ``reg_rst_n`` carry an input delay on each clock, and their
+paths into the registers of one clock from the delay on the other fall
+under the bound between the clocks. That bound of one shift period is no
+tighter than the input delay on the registers' own clock, which times the
+same paths, hold included, so nothing is left untimed. The functional mode
+contributes the few hundred endpoints of the resets, the register
+handshake and the scan ports.
 
 The mean clock arrival is taken over the top's own registers when the top is
 timed with the slices' views, and over every register, the slices' included,

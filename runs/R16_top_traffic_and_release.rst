@@ -1,5 +1,5 @@
 R16: the slice's power run carries the top's traffic, and both levels' release runs
-==================================================================================
+===================================================================================
 
 The top's sign-off counts each slice copy at the power of the slice's own
 run. From R15 that run is the slice bench's workload run, which until now

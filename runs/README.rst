@@ -6,8 +6,8 @@ ps; hold, overflow and DRC are given once the flow reaches the stage that
 measures them. Area is the core area of the level in um2. The record of each
 run that decided something is beside this file. ``signoff.csv`` holds the
 main figures of the last recorded sign-off run of each level, written by
-the sign-off command with ``--record``: both levels' from R16 (runs s24
-and s25). Later runs are compared with it.
+the sign-off command with ``--record``: both levels' from R17 (runs s28
+and s29). Later runs are compared with it.
 
 ===== ======== ============= ========= ======== ======= ===== ========= ===== ======== ======================================
 run   commit   level         stage     WNS      TNS     hold  overflow  DRC   area     decided
@@ -52,4 +52,8 @@ R16   ebb7730  attn_slice    sign-off  +22.2    0       +10.1 none      0     27
 R16   ebb7730  yorkton_attn  sign-off  +28.2    0       +9.9  none      0     349,888  406.3 mW, PASS, 29 checks (s25)
 R16   ebb7730  attn_slice    release   +22.2    0       +10.1 none      0     27,679   SIGNOFF PASS, 29 checks (s26)
 R16   ebb7730  yorkton_attn  release   +28.2    0       +9.9  none      0     349,888  SIGNOFF PASS, 30 checks (s27)
+R17   0c20b50  yorkton_attn  route     +34.1    0       +9.6  none      0     349,888  shift mode times both resets, hold
+R17   0c20b50  yorkton_attn  grt       -59.3    -5,806  +10.0 none      n/a   349,888  grt without the last pass: stopped
+R17   0c20b50  attn_slice    sign-off  +22.2    0       +10.1 none      0     27,679   same layout as R16, PASS (s28)
+R17   0c20b50  yorkton_attn  sign-off  +46.2    0       +9.9  none      0     349,888  new top layout, PASS, 29 checks (s29)
 ===== ======== ============= ========= ======== ======= ===== ========= ===== ======== ======================================
